@@ -1,0 +1,94 @@
+Martos-RDU design review
+========================
+
+The plan was reviewed from the requirements and the plan alone, by working concrete cases through it step by step and recomputing its budgets. A second review of the plan added three cases. Each finding below has its failing case, its severity, the fix now in the Martos-RDU design plan and the Martos-RDU interface specification, and the testbench run or flow run that covers it. Testbench runs are named by their ``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A first write to slot S lends its C3 read cycle to a re-send of slot T. S needs the adders for 0 + data and T needs them for its read data, and the single sum register is both S's bypass source and T's path to the FIFO. In a one-child tree the first write also completes and two beats need the FIFO in one cycle.
+     - serious
+     - The re-send data has its own 512-bit C5 register and a FIFO write mux. A completing first write keeps its cycle.
+     - ``resend`` (re-send against a first write followed at once by a second contribution, and the same in a one-child tree), ``workload``
+   * - R2
+     - With only first writes, discards and duplicates counted as free, a lone late duplicate on an idle input never gets its re-send. Counting idle cycles too, re-sends enter C3 past the credit, and with ``out_ready`` low the ninth re-send is written into a full FIFO.
+     - serious
+     - An empty C3 is free. One credit counter covers admitted beats in C0 to C5 and re-send beats in C3 to C5, and a re-send is issued only against a credit.
+     - ``stall`` (``out_ready`` low for 100 cycles with re-sends queued, a full queue of 4-beat re-sends, one late duplicate on an idle input)
+   * - R3
+     - A 4-beat re-send read one beat per free cycle leaves interleaved with another result, and a receiver that counts beats misframes every later result.
+     - serious
+     - A re-send starts only between results. An L-beat re-send takes L free cycles in a row, opened by holding ``in_ready`` low for L cycles at a contribution boundary.
+     - ``resend`` (4-beat re-sends against 4-beat completing traffic with input bubbles, framing checked on every result)
+   * - R4
+     - A core reset after two beats of a 4-beat contribution makes the child's beat 2 look like a first beat, and a reset inside a 4-beat result leaves the parent misframed.
+     - serious
+     - The sideband carries a beat index on every beat in both directions. The ingress drops beats up to the next beat 0 after a reset or whenever the index does not follow on, and counts a framing error.
+     - ``framing``, ``reset``
+   * - R5
+     - Across a restart, an early sequence or reconfiguration the window breaks: an old retransmission reopens a slot, a header that read the enable just before a disable opens a slot, a header 2w ahead evicts a done slot, a queued re-send survives a restart, and a mask write on an enabled tree sends a second completion.
+     - serious
+     - Each tree entry has a start sequence. An enable makes the tree's slots empty with tags so that each takes exactly one next sequence, t + w, and cancels their queued re-sends. Any other newer sequence is a window overrun, a contribution with an empty slot's own tag is stale, a header whose tree entry is written while it is decoded or classified is a bad header, and the other fields of an enabled tree answer writes with SLVERR.
+     - ``tracker``, ``axi``
+   * - R6
+     - During a core reset no slot or tree entry is written, so their clock gates stay closed and the flops keep old or unknown values.
+     - serious
+     - The synchronized reset is ORed into the enable of every gate whose flops have a reset value, and the minimum reset length counts those cycles.
+     - ``reset`` (minimum length from a random start state), ``make xcheck``
+   * - R7
+     - With w = 1, an overflowing completion is followed at once by the eviction of its slot, which clears the flag three cycles before the overflow is gathered, and the new result carries a false overflow.
+     - serious
+     - The 32 sticky flags live in the result path and change only in C5, in pipeline order.
+     - ``tracker``
+   * - R8
+     - Ready and valid outputs are registers with a synchronous reset, so in the first cycle of a reset a transfer completes into logic that is being reset.
+     - minor
+     - Each ready and valid output is ANDed with its domain's synchronized reset.
+     - ``reset``
+   * - R9
+     - The overflow flag depends on arrival order while the sum does not.
+     - minor
+     - The flag is the OR of each add's signed overflow in acceptance order, the model replays that order, and bit 14 is final on the last beat.
+     - ``tracker``
+   * - R10
+     - A difference of exactly 32768 between sequence and tag matched no classification row.
+     - minor
+     - It counts as older (stale).
+     - ``tracker``
+   * - R11
+     - The fallback of a registered SRAM read costs a second bypass source, a latency of seven, re-send eligibility after three cycles and a ninth FIFO entry.
+     - minor
+     - Written into the plan's risk answers. The fallback has not been taken.
+     - placement timing of the SRAM read path
+   * - R12
+     - Eight columns of 37 um fill the whole strip and leave no room for the control.
+     - minor
+     - Columns of about 30 um and 50 to 60 um for the control at the middle.
+     - first placement, layout picture
+   * - R13
+     - A macro spans 124.44 rows, and the stock halo of 10 um leaves 2.7 um of rows above and below the macro row.
+     - minor
+     - The macro's south edge is on a row boundary, the partial row is blocked, and the halo is 2 um.
+     - floorplan check in CI
+   * - S1
+     - With egress stalled and the re-send queue one short of its limit, a duplicate fills the queue while a completing 4-beat contribution is half taken. ``in_ready`` falls, no re-send may start inside a completing contribution, and all traffic stops.
+     - serious
+     - The queue limit is applied only at contribution boundaries. Inside a contribution ``in_ready`` depends on the FIFO credit alone, and the reserve of four entries covers every header that can still be classified.
+     - ``stall`` (the case as stated)
+   * - S2
+     - A contribution accepted and then cut short by a new beat 0 keeps its child bit, so the slot adds the next child to stale buffer beats, discards the full retransmission as a duplicate and sends a wrong sum, or a truncated result.
+     - serious
+     - The unit finishes a cut contribution with zero beats while holding ``in_ready`` low, returns an accepted slot to empty with tag t - w, and marks a completing cut result with the error bit on the supplied beats.
+     - ``framing`` (cut as first write, as add and as the completing contribution)
+   * - S3
+     - Skew between the ``clk`` and ``clk_axi`` pins is not budgeted. With 40 ps of skew a path between the clocks repaired to zero hold slack fails in silicon, and no view of the block shows it to chip integration.
+     - serious
+     - Chip integration keeps the pin skew within 20 ps, and the constraints add 20 ps to the setup and hold uncertainty between the two clocks in both directions.
+     - sign-off timing of both modes, integration notes
