@@ -206,7 +206,7 @@ The contribution that makes the bitmap equal to the mask completes the slot. Its
 Overflow
 ~~~~~~~~
 
-Each slot has a sticky overflow flag. A first write clears it. Each add sets it when the signed INT32 addition overflows in any lane of any beat. The flag therefore follows the order in which contributions were accepted: 0x7FFFFFFF, 1 and -1 in that order set it, and 0x7FFFFFFF, -1 and 1 do not. Bit 14 of every result beat carries the flag as it stands after the beat's own add, so it is final on the last beat. A re-send carries the flag of the kept result.
+Each slot has a sticky overflow flag. A first write clears it. Each add sets it when the signed INT32 addition overflows in any lane of any beat. The flag therefore follows the order in which contributions were accepted: 0x7FFFFFFF, 1 and -1 in that order set it, and 0x7FFFFFFF, -1 and 1 do not. Bit 14 of every result beat carries the flag as it stands after the beat's own add, so it is final on the last beat. Every beat of a re-send carries the final flag of the kept result.
 
 Latency and throughput
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -225,14 +225,14 @@ A re-send of L beats needs L free read cycles in a row, between results. When th
 Framing
 ~~~~~~~
 
-The ingress expects beat 0, then the beat indices of the contribution in order up to L - 1, then beat 0 again. A beat whose index does not follow on is dropped, and so is every beat after it up to the next beat 0, with one framing error counted for each run of dropped beats. After any reset the ingress expects beat 0. A beat 0 that arrives while beats of a contribution are still expected cuts that contribution short. The cutting beat and the beats after it up to the next beat 0 are dropped.
+The ingress expects beat 0, then the beat indices of the contribution in order up to L - 1, then beat 0 again. A beat whose index does not follow on, a beat 0 included, is dropped, and so is every beat after it up to the next beat 0. One framing error is counted for each such run of dropped beats. A beat that does not follow on while beats of a contribution are still expected also cuts that contribution short, and the cut and its run count as one framing error. After any reset the ingress expects beat 0. A dropped beat 0 is not classified and counts in none of counters 0 to 5.
 
 A contribution cut short is finished by the unit itself, which supplies zero beats for its missing beat indices while holding ``in_ready`` low, so the buffer and the egress keep their framing. If the contribution was accepted, its slot then returns to empty with tag t - w and a cleared bitmap, so the next contribution of sequence t is a first write and the retransmissions of every child rebuild the sum. If the cut contribution completed the slot, its result leaves whole with bit 15 set on every beat from the first zero beat on, and no re-send of it is ever sent. For a contribution that was discarded the zero beats are discarded too. While the input is idle between two beats of a contribution, the rest of the contribution is awaited for as long as it takes.
 
 Register map
 ------------
 
-Registers are 32 bits wide at 4-byte aligned addresses. Byte strobes are honoured, and a bit in a byte without its strobe keeps its value and takes no action. A read of an unmapped address returns zero with SLVERR, and a write to one completes with SLVERR and has no effect. Fields not listed read as zero.
+Registers are 32 bits wide at 4-byte aligned addresses. Byte strobes are honoured, and a bit in a byte without its strobe keeps its value and takes no action. A read of an unmapped address returns zero with SLVERR, and a write to one completes with SLVERR and has no effect. A write to a read-only register completes with SLVERR and has no effect. A read of ``COUNTER_CLEAR`` returns zero with OKAY. Fields not listed read as zero.
 
 .. list-table::
    :header-rows: 1
@@ -324,7 +324,7 @@ Counters:
      - re-sends
      - re-sends sent
 
-Every contribution, beat 0 taken, is counted exactly once among counters 0 to 5. Counters 7 and 8 count when a result's beat 0 is written into the output FIFO.
+Every beat 0 that is classified is counted exactly once among counters 0 to 5. Counters 7 and 8 count when a result's beat 0 is written into the output FIFO.
 
 Tree entry writes
 ~~~~~~~~~~~~~~~~~
@@ -365,7 +365,7 @@ Resets
 
 Each reset is asserted asynchronously and released through a two-stage synchronizer in its own clock domain. The logic behind it is reset synchronously while the synchronized reset is asserted. Every ready and valid output of a domain is low from the first edge of its reset until the reset has been released.
 
-``rst_n`` must be held low for at least 8 cycles of ``clk``. A core reset alone clears the tree table (every tree disabled), every slot, the re-send queue, the output FIFO, the sticky flags and the counters, and the ingress then expects beat 0. ``in_ready`` and ``out_valid`` are low during the reset. A result that was leaving is cut off, which the parent sees from its beat index. AXI accesses to core-domain registers that arrive during a core reset, or that are in flight when it starts, complete with SLVERR. The AXI domain keeps running, and ``STATUS`` bit 0 reads zero until the core domain is out of reset.
+``rst_n`` must be held low for at least 8 cycles of ``clk``. A core reset alone clears the tree table (every tree disabled), every slot, the re-send queue, the output FIFO, the sticky flags and the counters, and the ingress then expects beat 0. ``in_ready`` and ``out_valid`` are low during the reset. A result that was leaving is cut off, which the parent sees from its beat index. AXI accesses to core-domain registers that arrive during a core reset, or that are in flight when it starts, complete with SLVERR. The only exception is an access whose response is given in the first ``clk_axi`` cycle after ``rst_n`` falls, which may still complete with OKAY and its effect. The AXI domain keeps running, and ``STATUS`` bit 0 reads zero until the core domain is out of reset, which it shows within 4 ``clk_axi`` cycles of the release. An access to a core register in that window may complete with SLVERR, without effect, or with OKAY and its effect.
 
 ``rst_axi_n`` must be held low for at least 4 cycles of ``clk_axi``. An AXI reset alone clears the AXI4-Lite slave: its ready and valid outputs are low during the reset, and a response that was pending is lost. The core domain keeps its configuration and traffic. Whether a write that was in flight when the AXI reset started takes effect is free.
 
