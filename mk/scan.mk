@@ -1,0 +1,13 @@
+SCAN_NETLIST ?= build/rdu/results/asap7/rdu/base/6_final.v
+SCAN_CHAINS ?= build/rdu/results/asap7/rdu/base/scan_chains.txt
+SCAN_WORK ?= build/scan/sim
+SCAN_TIMEOUT ?= 1800
+
+.PHONY: scan-sim scan-break
+
+scan-sim:
+	tclsh scripts/scan_shift/run.tcl $(SCAN_NETLIST) $(SCAN_CHAINS) $(SCAN_WORK) $(SCAN_TIMEOUT)
+
+# a copy of the netlist with two scan inputs swapped, on which scan-sim must fail
+scan-break:
+	tclsh scripts/scan_shift/swap_scan_inputs.tcl $(SCAN_NETLIST) build/scan/broken/6_final.v
