@@ -198,6 +198,16 @@ A first write sets the slot's tag to the new sequence, its bitmap to the child's
 
 Note that a duplicate of a done slot always queues a re-send, whatever its child bit and length, because a child that retransmits after completion has lost the result.
 
+Rules for children and software
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The unit keeps a result only until the first write of the next sequence of its slot, so the senders must keep to these rules for every lost result to be recovered by a retransmission:
+
+- A child sends sequence s only when it holds the results of every sequence of the tree up to s - w/2. The first write that evicts the result of s - w then comes only after every child has received it. A tree with a window of one slot (w = 1) cannot recover a lost result in this way, and is restarted instead.
+- A restart uses a start sequence newer than every sequence sent to the tree before it was disabled, so that no old contribution still on its way becomes a first write.
+- A contribution is delivered or lost before its tree has moved 32768 - 2w sequences past it, so that it is never taken as newer.
+- All children send the same length for one sequence. A first write of another length makes every correct contribution a length error until the tree is restarted.
+
 Results
 ~~~~~~~
 
