@@ -1,0 +1,85 @@
+FLOW_HOME ?= /opt/orfs/flow
+BUILD ?= build/rdu
+RTL_DIR ?= rtl
+CHILDREN ?= 32
+NUM_CORES ?= 8
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := all
+ROOT := $(CURDIR)
+RESULTS = $(BUILD)/results/asap7/rdu/base
+STAMPS = $(BUILD)/stamps
+
+# the platform sets its own list, so it is given here on the command line
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+# synthesis maps to lvt only, and repair brings in slvt where setup needs it
+SYNTH_DONT_USE = $(DONT_USE) *_ASAP7_75t_SL
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(ROOT)/flow/config.mk \
+	WORK_HOME=$(abspath $(BUILD)) \
+	FLOW_HOME=$(FLOW_HOME) \
+	NUM_CORES=$(NUM_CORES) \
+	RTL_DIR=$(abspath $(RTL_DIR)) \
+	CHILDREN=$(CHILDREN)
+
+# stage inputs
+RTL = $(sort $(wildcard $(RTL_DIR)/*.sv))
+SYNTH_INPUTS = $(RTL) constraints/rdu_flow.sdc flow/config.mk flow/synth.mk
+FLOORPLAN_INPUTS = flow/floorplan.mk flow/rc.tcl flow/columns.tcl flow/checks.tcl \
+	flow/pre_floorplan.tcl flow/post_floorplan.tcl flow/scan_swap.tcl flow/macros.tcl \
+	flow/tapcell.tcl flow/pdn.tcl flow/post_pdn.tcl
+PLACE_INPUTS = flow/place.mk flow/pins.tcl flow/post_global_place.tcl \
+	flow/post_detail_place.tcl
+CTS_INPUTS = flow/cts.mk flow/cts.tcl
+ROUTE_INPUTS =
+FINAL_INPUTS = flow/final.mk
+
+# a stage key is the sha256 of its inputs and of the key before it, so a
+# stage reruns when content changes, whatever the file dates say
+missing = $(filter-out $(wildcard $(1)),$(1))
+hash = $(shell (echo '$(2)'; sha256sum /dev/null $(1)) | sha256sum | cut -c1-64)
+key = $(if $(call missing,$(1)),$(error missing $(call missing,$(1))),$(call hash,$(1),$(2)))
+synth_key := $(call key,$(SYNTH_INPUTS),children=$(CHILDREN) dont_use=$(SYNTH_DONT_USE))
+floorplan_key := $(call key,$(FLOORPLAN_INPUTS),$(synth_key) dont_use=$(DONT_USE))
+place_key := $(call key,$(PLACE_INPUTS),$(floorplan_key))
+cts_key := $(call key,$(CTS_INPUTS),$(place_key))
+route_key := $(call key,$(ROUTE_INPUTS),$(cts_key))
+final_key := $(call key,$(FINAL_INPUTS),$(route_key))
+
+# stage name, key, result, flow targets, cells not to use
+stage = if [ -f $(RESULTS)/$(3) ] && [ "$$(cat $(STAMPS)/$(1) 2>/dev/null)" = "$(2)" ]; then \
+		echo "$(1) is up to date"; \
+	else \
+		rm -f $(STAMPS)/$(1) && \
+		$(ORFS) DONT_USE_CELLS="$(5)" $(4) && \
+		mkdir -p $(STAMPS) && echo $(2) > $(STAMPS)/$(1); \
+	fi
+
+.PHONY: all synth floorplan place cts route final clean
+all: final
+
+synth:
+	@test -n "$(RTL)" || { echo "no rtl in $(RTL_DIR)"; exit 1; }
+	@$(call stage,synth,$(synth_key),1_synth.odb,do-yosys-canonicalize do-yosys do-1_synth,$(SYNTH_DONT_USE))
+
+floorplan: synth
+	@$(call stage,floorplan,$(floorplan_key),2_floorplan.odb,do-floorplan,$(DONT_USE))
+
+place: floorplan
+	@$(call stage,place,$(place_key),3_place.odb,do-place,$(DONT_USE))
+
+cts: place
+	@$(call stage,cts,$(cts_key),4_cts.odb,do-cts,$(DONT_USE))
+
+route: cts
+	@$(call stage,route,$(route_key),5_route.odb,do-route,$(DONT_USE))
+
+final: route
+	@$(call stage,final,$(final_key),6_final.odb,do-final,$(DONT_USE))
+
+clean:
+	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects $(STAMPS)
+
+-include $(wildcard mk/*.mk)

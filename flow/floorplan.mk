@@ -1,0 +1,13 @@
+# outline of a 5:1 strip, with the core on the row and site grid
+export DIE_AREA = 0 0 321.3 64.26
+export CORE_AREA = 1.08 1.08 320.22 63.18
+
+export PRE_FLOORPLAN_TCL = $(RDU_FLOW)/pre_floorplan.tcl
+export POST_FLOORPLAN_TCL = $(RDU_FLOW)/post_floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(RDU_FLOW)/macros.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export TAPCELL_TCL = $(RDU_FLOW)/tapcell.tcl
+export PDN_TCL = $(RDU_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(RDU_FLOW)/post_pdn.tcl

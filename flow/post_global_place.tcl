@@ -1,0 +1,8 @@
+source $::env(RDU_FLOW)/checks.tcl
+
+# buffers from timing-driven placement join the supply nets
+global_connect
+
+check_constraints
+check_macros
+check_supplies 1

@@ -1,0 +1,2 @@
+source $::env(RDU_FLOW)/checks.tcl
+check_supplies 1
