@@ -1,6 +1,6 @@
 # outline of a 5:1 strip, with the core on the row and site grid
-export DIE_AREA = 0 0 321.3 64.26
-export CORE_AREA = 1.08 1.08 320.22 63.18
+export DIE_AREA = 0 0 324.0 64.8
+export CORE_AREA = 1.08 1.08 322.92 63.72
 
 export PRE_FLOORPLAN_TCL = $(RDU_FLOW)/pre_floorplan.tcl
 export POST_FLOORPLAN_TCL = $(RDU_FLOW)/post_floorplan.tcl

@@ -150,7 +150,7 @@ foreach inst [$block getInsts] {
     continue
   }
   if {[string match SDF* [$master getName]]} {
-    if {[string match *reset_sync* $name]} {
+    if {[string match u_reset_* $name]} {
       error "scan: $name is a reset synchronizer stage but has been swapped to [$master getName]"
     }
     if {[$inst getPlacementStatus] ni {PLACED FIRM LOCKED}} {
@@ -159,7 +159,7 @@ foreach inst [$block getInsts] {
     lassign [$inst getLocation] x y
     dict lappend domains [scan_clock_root [$inst findITerm CLK]] [list $x $y $inst]
     lappend scan_flops $inst
-  } elseif {![string match *reset_sync* $name] || [$inst findITerm RESETN] eq "NULL"} {
+  } elseif {![string match u_reset_* $name] || [$inst findITerm RESETN] eq "NULL"} {
     error "scan: $name ([$master getName]) is neither a scan flop nor a reset synchronizer stage"
   }
 }

@@ -7,7 +7,7 @@ CHECK_FLOW_CONFIG ?= flow/config.mk
 
 # the control width is the flow's own, and the checks derive the columns from it
 CHECK_CONTROL_UM ?= $(shell sed -n 's/^set ::control_width \([0-9.]*\).*/\1/p' flow/columns.tcl 2> /dev/null)
-CHECK_RESET_SYNC ?= *reset_sync*
+CHECK_RESET_SYNC ?= u_reset_*
 
 # chains are required as soon as the flow stitches them
 CHECK_SCAN_REQUIRED ?= $(if $(wildcard flow/scan_chains.tcl),1,0)
