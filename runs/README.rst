@@ -1,0 +1,50 @@
+Martos-RDU runs
+===============
+
+Every run is at ``CHILDREN`` = 32 with 8 threads, timed at SS with the flow SDC (ideal clocks before the tree, 28 ps setup uncertainty, 5% OCV, 10% on the SRAM). Runs that decided something have a record of their own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL and flow
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - p1
+     - 29fc62e
+     - detailed placement
+     - -298.9 (-113.1 between registers)
+     - -18,224
+     - not run
+     - not run
+     - not run
+     - 7,605 (design area 9,852 with macros)
+     - ``p1_placement.rst``
+   * - p2
+     - 232e243
+     - detailed placement
+     - -9.2
+     - -20.7
+     - not run
+     - not run
+     - not run
+     - 7,496 (design area 9,743 with macros)
+     - ``p2_prefix_adder.rst``
+   * - p3
+     - 7ec55fc
+     - detailed placement
+     - -30.1
+     - -2,415
+     - not run
+     - not run
+     - not run
+     - 7,412
+     - ``p3_tag_path.rst``
+
+Hold, overflow and DRC are not measured before the clock tree and routing, and no run has reached them yet in this table.
