@@ -21,7 +21,7 @@ The plan was reviewed from the requirements and the plan alone, by working concr
      - With only first writes, discards and duplicates counted as free, a lone late duplicate on an idle input never gets its re-send. Counting idle cycles too, re-sends enter C3 past the credit, and with ``out_ready`` low the ninth re-send is written into a full FIFO.
      - serious
      - An empty C3 is free. One credit counter covers admitted beats in C0 to C5 and re-send beats in C3 to C5, and a re-send is issued only against a credit.
-     - ``stall`` (``out_ready`` low for 100 cycles with re-sends queued, a full queue of 4-beat re-sends, one late duplicate on an idle input)
+     - ``stall`` (``out_ready`` low for about 100 cycles with re-sends queued), ``resend`` (a full queue of 4-beat re-sends under adds, one late duplicate on an idle input)
    * - R3
      - A 4-beat re-send read one beat per free cycle leaves interleaved with another result, and a receiver that counts beats misframes every later result.
      - serious
@@ -31,7 +31,7 @@ The plan was reviewed from the requirements and the plan alone, by working concr
      - A core reset after two beats of a 4-beat contribution makes the child's beat 2 look like a first beat, and a reset inside a 4-beat result leaves the parent misframed.
      - serious
      - The sideband carries a beat index on every beat in both directions. The ingress drops beats up to the next beat 0 after a reset or whenever the index does not follow on, and counts a framing error.
-     - ``framing``, ``reset``
+     - ``framing`` (wrong index, stray beats), ``reset_core`` (reset inside a 4-beat contribution and inside a 4-beat result)
    * - R5
      - Across a restart, an early sequence or reconfiguration the window breaks: an old retransmission reopens a slot, a header that read the enable just before a disable opens a slot, a header 2w ahead evicts a done slot, a queued re-send survives a restart, and a mask write on an enabled tree sends a second completion.
      - serious
@@ -41,7 +41,7 @@ The plan was reviewed from the requirements and the plan alone, by working concr
      - During a core reset no slot or tree entry is written, so their clock gates stay closed and the flops keep old or unknown values.
      - serious
      - The synchronized reset is ORed into the enable of every gate whose flops have a reset value, and the minimum reset length counts those cycles.
-     - ``reset`` (minimum length from a random start state), ``make xcheck``
+     - ``reset_core`` and ``reset_axi`` (minimum length, from random traffic), ``make xcheck``
    * - R7
      - With w = 1, an overflowing completion is followed at once by the eviction of its slot, which clears the flag three cycles before the overflow is gathered, and the new result carries a false overflow.
      - serious
@@ -51,7 +51,7 @@ The plan was reviewed from the requirements and the plan alone, by working concr
      - Ready and valid outputs are registers with a synchronous reset, so in the first cycle of a reset a transfer completes into logic that is being reset.
      - minor
      - Each ready and valid output is ANDed with its domain's synchronized reset.
-     - ``reset``
+     - ``reset_core``, ``reset_axi`` (a transfer offered in the first cycle of each reset and after it)
    * - R9
      - The overflow flag depends on arrival order while the sum does not.
      - minor
@@ -81,12 +81,12 @@ The plan was reviewed from the requirements and the plan alone, by working concr
      - With egress stalled and the re-send queue one short of its limit, a duplicate fills the queue while a completing 4-beat contribution is half taken. ``in_ready`` falls, no re-send may start inside a completing contribution, and all traffic stops.
      - serious
      - The queue limit is applied only at contribution boundaries. Inside a contribution ``in_ready`` depends on the FIFO credit alone, and the reserve of four entries covers every header that can still be classified.
-     - ``stall`` (the case as stated)
+     - ``resend`` (the case as stated)
    * - S2
      - A contribution accepted and then cut short by a new beat 0 keeps its child bit, so the slot adds the next child to stale buffer beats, discards the full retransmission as a duplicate and sends a wrong sum, or a truncated result.
      - serious
      - The unit finishes a cut contribution with zero beats while holding ``in_ready`` low, returns an accepted slot to empty with tag t - w, and marks a completing cut result with the error bit on the supplied beats.
-     - ``framing`` (cut as first write, as add and as the completing contribution)
+     - ``framing`` (cut as first write, as add, as the completing contribution, in a one-child tree and as a discarded contribution)
    * - S3
      - Skew between the ``clk`` and ``clk_axi`` pins is not budgeted. With 40 ps of skew a path between the clocks repaired to zero hold slack fails in silicon, and no view of the block shows it to chip integration.
      - serious
