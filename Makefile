@@ -31,10 +31,10 @@ FLOORPLAN_INPUTS = flow/floorplan.mk flow/rc.tcl flow/columns.tcl flow/checks.tc
 	flow/pre_floorplan.tcl flow/post_floorplan.tcl flow/scan_swap.tcl flow/macros.tcl \
 	flow/tapcell.tcl flow/pdn.tcl flow/post_pdn.tcl
 PLACE_INPUTS = flow/place.mk flow/pins.tcl flow/post_global_place.tcl \
-	flow/post_detail_place.tcl
-CTS_INPUTS = flow/cts.mk flow/cts.tcl
-ROUTE_INPUTS =
-FINAL_INPUTS = flow/final.mk
+	flow/scan_chains.tcl flow/post_detail_place.tcl
+CTS_INPUTS = flow/cts.mk flow/pre_cts.tcl flow/cts.tcl
+ROUTE_INPUTS = flow/route.mk flow/pre_global_route.tcl
+FINAL_INPUTS = flow/final.mk flow/final_report.tcl
 
 # a stage key is the sha256 of its inputs and of the key before it, so a
 # stage reruns when content changes, whatever the file dates say
@@ -57,7 +57,7 @@ stage = if [ -f $(RESULTS)/$(3) ] && [ "$$(cat $(STAMPS)/$(1) 2>/dev/null)" = "$
 		mkdir -p $(STAMPS) && echo $(2) > $(STAMPS)/$(1); \
 	fi
 
-.PHONY: all synth floorplan place cts route final clean
+.PHONY: all synth floorplan place cts route final handoff signoff clean
 all: final
 
 synth:
@@ -78,6 +78,51 @@ route: cts
 
 final: route
 	@$(call stage,final,$(final_key),6_final.odb,do-final,$(DONT_USE))
+
+# views for chip integration, each timing session with one corner loaded
+HANDOFF = build/handoff
+HANDOFF_WORK = $(HANDOFF)/work
+HANDOFF_RUN = $(ORFS) HANDOFF_DIR=$(abspath $(HANDOFF)) HANDOFF_WORK=$(abspath $(HANDOFF_WORK)) \
+	RUN_SCRIPT=$(ROOT)/flow/handoff.tcl run
+
+handoff: final
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF_WORK)
+	cp $(RESULTS)/6_final.gds $(HANDOFF)/rdu.gds
+	cp $(RESULTS)/6_final.v $(HANDOFF)/rdu.v
+	cp constraints/rdu_flow.sdc constraints/rdu_func.sdc constraints/rdu_shift.sdc $(HANDOFF)/
+	sed '/^set_driving_cell/d' constraints/rdu_flow.sdc > $(HANDOFF_WORK)/rdu_flow.sdc
+	cp constraints/rdu_func.sdc $(HANDOFF_WORK)/
+	for corner in slow fast; do \
+		$(HANDOFF_RUN) CORNERS=$$corner HANDOFF_VIEW=model RUN_LOG_NAME_STEM=handoff_model_$$corner \
+			> $(HANDOFF_WORK)/model_$$corner.log 2>&1 & \
+	done; wait
+	for corner in slow fast; do \
+		test -s $(HANDOFF)/rdu_$$corner.lib && test -s $(HANDOFF)/rdu_$$corner.spef || \
+			{ echo "handoff: no $$corner view, see $(HANDOFF_WORK)/model_$$corner.log"; exit 1; }; \
+	done
+	test -s $(HANDOFF)/rdu.lef
+	for corner in slow fast; do for mode in func shift; do \
+		$(HANDOFF_RUN) CORNERS=$$corner HANDOFF_VIEW=$$mode RUN_LOG_NAME_STEM=handoff_$${mode}_$$corner \
+			> $(HANDOFF_WORK)/$${mode}_$$corner.log 2>&1 & \
+	done; done; wait
+	for report in $(foreach mode,func shift,$(foreach corner,slow fast,$(foreach check,setup hold,rdu_$(mode)_$(corner)_$(check).rpt))); do \
+		test -s $(HANDOFF)/$$report || { echo "handoff: $$report is missing"; exit 1; }; \
+	done
+
+# sign-off and the project's own checks all run, and any failure fails the target
+SIGNOFF_OUT = build/signoff/rdu
+FINAL_ODB = $(RESULTS)/6_final.odb
+
+signoff: final handoff
+	@status=0; \
+	signoff run signoff/rdu.toml --out $(SIGNOFF_OUT) > $(BUILD)/signoff.log 2>&1; \
+	tail -n 1 $(BUILD)/signoff.log; \
+	tail -n 1 $(BUILD)/signoff.log | grep -q -E '^SIGNOFF (PASS|OPEN)' || status=1; \
+	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(RESULTS)/6_final.v || status=1; \
+	$(MAKE) --no-print-directory xcheck || status=1; \
+	$(MAKE) --no-print-directory check-vt CHECK_ODB=$(FINAL_ODB) || status=1; \
+	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(FINAL_ODB) || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects $(STAMPS)

@@ -1,9 +1,153 @@
-# port budgets count from the mean clock arrival at the registers, which
-# exists only once the tree is built, so the constraints are read again
-set ::clock_tree_built 1
-read_sdc $::env(RDU_SDC)
+# the tree as built, to restart this hook from
+write_db $::env(RESULTS_DIR)/4_1_tree.odb
+
+set block [ord::get_db_block]
+set clock_buffer BUFx12_ASAP7_75t_L
+
+# srams on the register tree
+# each macro gets a buffer of its own in parallel with the leaf buffer
+# nearest its clock pins, so the macro is clocked with that leaf's flops
+# and the leaf itself carries no extra load
+set leaves {}
+foreach inst [$block getInsts] {
+  set output [$inst findITerm Y]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    continue
+  }
+  if {[string match clknet_leaf_*_clk [[$output getNet] getName]]} {
+    lappend leaves $inst
+  }
+}
+if {[llength $leaves] == 0} {
+  error "cts: no leaf buffers on clk"
+}
+set macros [dict create]
+foreach entry $::sram_clock_pins {
+  lassign $entry name pin net
+  dict lappend macros $name $pin
+}
+dict for {name pins} $macros {
+  set macro [$block findInst $name]
+  lassign [[$macro findITerm [lindex $pins 0]] getAvgXY] found x y
+  set best ""
+  foreach leaf $leaves {
+    lassign [$leaf getLocation] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffer] "${name}_clkbuf"]
+  set net [odb::dbNet_create $block "${name}_clk"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$best findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  foreach pin $pins {
+    [$macro findITerm $pin] connect $net
+  }
+  $buffer setLocation {*}[$best getLocation]
+  $buffer setPlacementStatus PLACED
+  puts [format "cts: %s clocked beside %s, %.1f um from its pins" $name [$best getName] \
+    [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
+}
+global_connect
 estimate_parasitics -placement
 
-repair_timing_helper
+# latency per clock
+proc cts_report_latency {} {
+  foreach clock {clk clk_axi} {
+    lassign [::clock_arrival::measure $clock] name pins means
+    dict for {corner mean} $means {
+      set times {}
+      dict for {pin corners} $pins {
+        lappend times [dict get $corners $corner]
+      }
+      puts [format "cts: %s at %s, mean %.1f ps, %.1f to %.1f ps over %d registers" $clock $corner \
+        [expr {$mean * 1e12}] [expr {[tcl::mathfunc::min {*}$times] * 1e12}] \
+        [expr {[tcl::mathfunc::max {*}$times] * 1e12}] [dict size $pins]]
+    }
+  }
+}
+source /opt/signoff/sdc.tcl
+set ::clock_tree_built 1
+cts_report_latency
+
+# clk_axi to the insertion delay of clk
+# the two clocks are timed as synchronous, so the short axi tree gets a
+# chain of buffers at its root until its mean arrival at the slow corner
+# comes within half a buffer of that of clk
+set root [$block findNet clk_axi]
+set port [[$block findBTerm clk_axi] getBBox]
+set chain_x [expr {[$port xMax] / 1000.0 + 1}]
+set chain_y [expr {([$port yMin] + [$port yMax]) / 2000.0}]
+proc cts_mean {clock} {
+  set means [lindex [::clock_arrival::measure $clock] 2]
+  if {[dict exists $means slow]} {
+    return [dict get $means slow]
+  }
+  return [tcl::mathfunc::max {*}[dict values $means]]
+}
+set step 0
+set added 0
+set late [expr {[cts_mean clk] - [cts_mean clk_axi]}]
+while {$added < 60 && $late > $step / 2} {
+  set count 1
+  if {$step > 0} {
+    set count [expr {max(1, int($late / $step + 0.5))}]
+  }
+  for {set index 0} {$index < $count} {incr index} {
+    insert_buffer -net [$root getName] -buffer_cell BUFx4_ASAP7_75t_L -buffer_name clk_axi_delay_$added \
+      -net_name clk_axi_delay_${added}_net -location [list [expr {$chain_x + 0.3 * $added}] $chain_y]
+    set root [[[[lindex [$root getITerms] 0] getInst] findITerm Y] getNet]
+    incr added
+  }
+  estimate_parasitics -placement
+  set before $late
+  set late [expr {[cts_mean clk] - [cts_mean clk_axi]}]
+  set step [expr {max(1e-12, ($before - $late) / $count)}]
+  puts [format "cts: %d buffers on clk_axi, %.1f ps each, %.1f ps still to add" $added [expr {$step * 1e12}] [expr {$late * 1e12}]]
+}
+puts [format "cts: %d buffers ahead of the clk_axi tree, %.1f ps left between the means" $added [expr {$late * 1e12}]]
+global_connect
+estimate_parasitics -placement
+cts_report_latency
+
+# port budgets count from the mean clock arrival at the registers, which
+# exists only once the tree is built, so the constraints are read again
+read_sdc $::env(RDU_SDC)
+set_propagated_clock [all_clocks]
+
+# the flow sdc leaves scan_en free so that shift paths get hold repair, but
+# the enable only switches in shift, at 10 ns, and func holds it at 0, so its
+# tree of over 11,000 loads gets ten core periods instead of one
+set_multicycle_path -setup 10 -from [get_ports scan_en]
+set_multicycle_path -hold 9 -from [get_ports scan_en]
+estimate_parasitics -placement
+report_clock_skew -setup
+report_clock_skew -hold
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+write_db $::env(RESULTS_DIR)/4_1_balanced.odb
+
+# scan shift gives thousands of short paths between neighbouring flops, so
+# hold repair needs more buffers than the stock fifth of the cell count
+repair_timing_helper -max_buffer_percent 40
 detailed_placement
 check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+cts_report_latency
+report_clock_skew -setup
+report_clock_skew -hold
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+foreach corner {slow fast} {
+  puts "cts: corner $corner"
+  report_check_types -scenes $corner -max_delay -min_delay -format slack_only
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators

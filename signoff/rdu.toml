@@ -1,6 +1,7 @@
 include = "signoff/rdu.limits.toml"
 design = "design.json"
 related_clocks = [["clk", "clk_axi"]]
+patience = 4
 
 [files]
 synth = "build/rdu/results/asap7/rdu/base/1_2_yosys.v"

@@ -1,0 +1,22 @@
+# clock wires are estimated on the layer that carries the trunk
+set_wire_rc -clock -layer M5
+
+# the tree builder would give the srams a macro tree of their own, clocked
+# well before the flops, so their clock pins come off now and join the
+# register tree in the post-tree hook
+set ::sram_clock_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach name {rclk wclk} {
+    set iterm [$inst findITerm $name]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      error "cts: [$inst getName]/$name has no clock"
+    }
+    lappend ::sram_clock_pins [list [$inst getName] $name [$net getName]]
+    $iterm disconnect
+  }
+}
+puts "cts: [llength $::sram_clock_pins] sram clock pins taken off the clock net"
