@@ -140,11 +140,11 @@ Floorplan
 
 The block is a strip between the packet pipeline to the north and the egress scheduler to the south. Ingress pins are on the north edge, egress pins on the south edge, and AXI4-Lite, clocks, resets and scan on the west edge.
 
-The outline is fixed at RTL freeze from the placed cell area at 52% utilization and an aspect ratio of 5:1. The planning estimate is about 6,800 um2 of cells and 2,250 um2 of macros (8 x 8.36 x 33.6 um), which gives a core of (6,800 + 2,250) / 0.52 = 17,400 um2, or about 295 x 59 um at 5:1. The outline in use is given under Implementation figures.
+The outline is fixed at RTL freeze from the placed cell area at 52% utilization and an aspect ratio of 5:1. The outline in use is derived under Implementation figures from the synthesized area.
 
-The strip is cut into eight columns of about 30 um, one for each 64-bit slice, with macro k in column k. The middle 50 to 60 um, between columns 3 and 4, hold the control: decode, tracker, issue and result control, under the header pins. The register file sits at the west end beside the AXI pins. Data runs north to south inside each column: ingress registers under the north pins, the C1 to C3 pipeline registers, the two lane adders beside the macro's pin edge, then the FIFO slice and the egress pins. ``in_data[64k+63:64k]`` and ``out_data[64k+63:64k]`` sit over and under column k. The header, valid and ready pins sit at the middle of their edges.
+The strip is cut into eight columns of about 33 um, one for each 64-bit slice, with macro k in column k. The middle 50 to 60 um, between columns 3 and 4, hold the control: decode, tracker, issue and result control, under the header pins. The register file sits at the west end beside the AXI pins. Data runs north to south inside each column: ingress registers under the north pins, the C1 to C3 pipeline registers, the two lane adders beside the macro's pin edge, then the FIFO slice and the egress pins. ``in_data[64k+63:64k]`` and ``out_data[64k+63:64k]`` sit over and under column k. The header, valid and ready pins sit at the middle of their edges.
 
-The macros stand in one row across the middle, in R0, so their pins face west toward their lanes. A macro with its halo of 2 um takes 12.4 um of a 30 um column, and the lane logic and the wires between north and south pass in the 17.6 um beside it and over it on M5 to M7. A macro spans 124.44 rows of 0.27 um, so its south edge sits on a row boundary and the partial row at its north edge is blocked.
+The macros stand in one row across the middle, in R0, so their pins face west toward their lanes. A macro with its halo of 2 um takes 12.4 um of a 32.8 um column, and the lane logic and the wires between north and south pass in the 20.4 um beside it and over it on M5 to M7. Each macro stands at the east end of its column, so its west-facing pins look into the lane logic. A macro spans 124.44 rows of 0.27 um, so its south edge sits on a row boundary and the partial row at its north edge is blocked.
 
 Power grid
 ~~~~~~~~~~
@@ -206,3 +206,33 @@ Implementation figures
 ----------------------
 
 The figures below come from the runs named with them, and the run records are in ``runs/``.
+
+Size and CHILDREN
+~~~~~~~~~~~~~~~~~
+
+``CHILDREN`` stays at 32. The sustained workload of the requirements has 32 children, which is the smallest width that serves it, and at 32 the placed design holds 46,126 standard cells and 3,212 taps and end caps (run p3), 49,338 in all, which is nearest the planned 50,000 of the widths from 32 up. Synthesis gives 44,953 cells with 11,691 flops and 168 clock gates.
+
+Outline
+~~~~~~~
+
+The outline follows from the synthesized area of run p3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - area (um2)
+   * - synthesized standard cells (8,637.3 less 8 macros of 280.9)
+     - 6,390.1
+   * - scan flops in place of plain ones (11,691 x 0.0729)
+     - 852.3
+   * - clock tree, hold and setup repair (12%)
+     - 869.1
+   * - taps and end caps (3,212 x 0.0292)
+     - 93.7
+   * - macros
+     - 2,247.2
+   * - total
+     - 10,452.4
+
+At 52% the core needs 20,101 um2. A 5:1 die with a 1.08 um margin on each side, (5H - 2.16)(H - 2.16) = 20,101, gives H = 64.7 um. The core is rounded to 232 rows of 0.27 um, so the die is 324.00 x 64.80 um and the core 321.84 x 62.64 um (20,160 um2, 51.8% planned). The control band is 59.40 um wide and the eight columns 32.805 um each. The macros' south edges sit on row 54 (y = 15.66 um).
