@@ -42,7 +42,7 @@ The tools are those of the machine: OpenROAD-flow-scripts at `$FLOW_HOME`, Yosys
 
 | command | does |
 |---|---|
-| `bash .ci/run` | the test command of CI: `signoff run signoff/rdu.toml --only lock,design,bench,mutants`, the flow through placement, `signoff run --early` on the placed database, and `make check-floorplan check-vt` |
+| `bash .ci/run` | the test command of CI, about 19 minutes on this machine: `signoff run signoff/rdu.toml --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff run --early` on the placed database, and `make check-floorplan check-vt` |
 | `make place`, `make cts`, `make route`, `make final` | the flow into `build/rdu`, each stage rerun when the content of its inputs changes |
 | `make bench`, `make xcheck` | the testbench runs in Verilator, the four-state simulation in Icarus |
 | `make model` | the Murphi models (outside CI, about five minutes) |
@@ -53,9 +53,9 @@ The design is one flat level, so the flat-timing script that a hierarchy needs d
 
 ## Closed and open
 
-Closed: the specification and the review table, the protocol models, the complete RTL, the testbench with every run passing, mutants at the bar with one survivor (a capture enable in `rdu_regs` that no access can reach), the four-state simulation, the constraints of both modes, the flow through placement with its checks, and `signoff run --early` with no failing item (run p3).
+Closed: the specification and the review table, the protocol models, the complete RTL, the testbench with every run passing, coverage of 100% of lines and 99.6% of branches (the branch left is the test-mode reset bypass, which the functional bench holds low), mutants at the bar with one survivor (a capture enable in `rdu_regs` that no access can reach), the four-state simulation, 16 scan chains stitched in placement, the constraints of both modes, the flow through placement with its checks, and `signoff run --early` with no failing item (run p3).
 
 Open:
 - The clock tree, routing, GDS, hand-off views and a whole sign-off run have not been completed.
 - Timing at placement is 30 ps short of the period in run p3. The path behind it has been shortened in the RTL since (0881026) and has not yet been placed again.
-- Coverage is not in CI yet, and RTL freeze has not been declared, so the outline is not yet among the locked limits.
+- RTL freeze has not been declared, so the outline is not yet among the locked limits.
