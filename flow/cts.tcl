@@ -4,22 +4,59 @@ write_db $::env(RESULTS_DIR)/4_1_tree.odb
 set block [ord::get_db_block]
 set clock_buffer BUFx12_ASAP7_75t_L
 
+# clock gates that the tree left unclocked
+# the tree builder has been seen to leave one clock gate of the macro tree
+# with its clock pin open, so such a gate joins the net of the nearest gate
+# that came from the same clock
+set gate_roots [dict create]
+foreach entry $::gate_clocks {
+  dict set gate_roots {*}$entry
+}
+foreach entry $::gate_clocks {
+  lassign $entry name root
+  set gate [$block findInst $name]
+  if {[[$gate findITerm CLK] getNet] ne "NULL"} {
+    continue
+  }
+  lassign [$gate getLocation] x y
+  set best ""
+  foreach other [dict keys $gate_roots] {
+    set neighbour [$block findInst $other]
+    set net [[$neighbour findITerm CLK] getNet]
+    if {$other eq $name || $net eq "NULL" || [dict get $gate_roots $other] ne $root} {
+      continue
+    }
+    lassign [$neighbour getLocation] other_x other_y
+    set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "cts: $name has lost its clock and no gate on $root is left to share one"
+  }
+  [$gate findITerm CLK] connect $best
+  puts "cts: $name had no clock after the tree and joins [$best getName]"
+}
+
 # srams on the register tree
-# each macro gets a buffer of its own in parallel with the leaf buffer
-# nearest its clock pins, so the macro is clocked with that leaf's flops
-# and the leaf itself carries no extra load
+# each macro gets a buffer of its own in parallel with the register leaf
+# buffer nearest its clock pins, so the macro is clocked with that leaf's
+# flops and the leaf itself carries no extra load. The leaves named for clk
+# alone drive clock gates, about 130 ps earlier, and are passed over.
 set leaves {}
 foreach inst [$block getInsts] {
   set output [$inst findITerm Y]
   if {$output eq "NULL" || [$output getNet] eq "NULL"} {
     continue
   }
-  if {[string match clknet_leaf_*_clk [[$output getNet] getName]]} {
+  if {[string match clknet_leaf_*_clk_regs [[$output getNet] getName]]} {
     lappend leaves $inst
   }
 }
 if {[llength $leaves] == 0} {
-  error "cts: no leaf buffers on clk"
+  error "cts: no register leaf buffers on clk"
 }
 set macros [dict create]
 foreach entry $::sram_clock_pins {

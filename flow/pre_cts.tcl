@@ -20,3 +20,11 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "cts: [llength $::sram_clock_pins] sram clock pins taken off the clock net"
+
+# clock gates by the net on their clock pin, to check them after the tree
+set ::gate_clocks {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend ::gate_clocks [list [$inst getName] [[[$inst findITerm CLK] getNet] getName]]
+  }
+}
