@@ -47,4 +47,15 @@ Every run is at ``CHILDREN`` = 32 with 8 threads, timed at SS with the flow SDC 
      - 7,412
      - ``p3_tag_path.rst``
 
-Hold, overflow and DRC are not measured before the clock tree and routing, and no run has reached them yet in this table.
+   * - p4
+     - 0881026 (RTL), 8bc26a7 (flow)
+     - global route
+     - -0.2
+     - -0.3
+     - met at SS after 10,622 hold buffers
+     - 0
+     - not run
+     - 8,814 (design area 11,061 with macros, 55%)
+     - ``p4_clock_tree.rst``
+
+Hold and DRC are not measured before the clock tree and routing. Detailed routing of p4 was still running when this table was written.

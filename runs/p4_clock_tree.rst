@@ -1,0 +1,37 @@
+p4: clock trees and global route
+================================
+
+Run p4 takes the final RTL (0881026) through scan stitching, both clock trees, timing and hold repair and global route, with the flow of 8bc26a7.
+
+The ``clk`` tree is built with BUFx12 buffers and the clock wires estimated on M5. The eight SRAM clock pins are taken off the net before the tree and each macro is then hung, through a buffer of its own, beside the register leaf nearest its pins. One clock gate of the macro tree was left with its clock pin open by the tree builder, and the hook now joins such a gate to the nearest gate of the same clock. The ``clk_axi`` tree is delayed by eleven buffers to the mean insertion of ``clk``::
+
+    cts: clk at slow, mean 359.2 ps, 335.9 to 388.3 ps over 11642 registers
+    cts: clk at fast, mean 223.0 ps, 207.5 to 238.6 ps over 11642 registers
+    cts: clk_axi at slow, mean 350.8 ps, 349.4 to 352.1 ps over 100 registers
+    cts: clk_axi at fast, mean 202.7 ps, 201.5 to 204.0 ps over 100 registers
+
+After the SDC is read again with the tree built, repair took setup to met and inserted 9,919 hold buffers, and global route added 703 more. Most of them sit on the ingress inputs, whose minimum input delay of 0 ps counts from the mean clock arrival, so each input path must cover the skew of the port registers around that mean, their hold time and 8 ps of uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - p3 (placement)
+     - p4 (global route)
+   * - WNS at SS
+     - -30.1 ps
+     - -0.24 ps
+   * - TNS
+     - -2,415 ps
+     - -0.27 ps
+   * - overflow
+     - not run
+     - 0 on every layer
+   * - design area with macros
+     - 9,659 um2
+     - 11,061 um2 (55%)
+   * - wire length
+     - not run
+     - 391,741 um
+
+The global route uses M2 at 36%, M3 at 32%, M4 at 20%, M6 at 9% and M5 and M7 little. Utilization rose from the planned 51.8% to 55% through the hold buffers, which the 12% allowance of the outline did not foresee in full. Detailed routing, the final report and sign-off had not finished when this record was written.
