@@ -6,18 +6,18 @@ Martos-RDU is the in-network reduction unit of one 400G port of a 25.6 Tb/s swit
 
 The picture is the placed design of run p3 (grey SRAMs, blue flops, green logic, orange buffers, magenta clock gates, red taps), drawn by `make picture`.
 
-**The design is not signed off.** No run has yet reached routing and a whole sign-off run. The figures below come from commit 0881026 (bench) and from run p3 at commit 7ec55fc (placement).
+**The design is not signed off.** No run has yet finished detailed routing and a whole sign-off run. The figures below come from commit 0881026 (RTL and bench), run p3 at commit 7ec55fc (placement) and run p4 at commit 8bc26a7 (clock trees and global route).
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock at SS | 941 ps | WNS -30.1 ps after detailed placement, ideal clocks | run p3 |
+| core clock at SS | 941 ps | WNS -0.24 ps at global route with propagated clocks (-30.1 ps at placement) | runs p4, p3 |
 | ingress, egress, AXI4-Lite budgets | 376/423, 376/470, 1035 ps | not measured yet (sign-off only) | |
-| utilization | 52% | 48.4% placed, 51.8% planned with tree and repair growth | run p3 |
+| utilization | 52% | 51.8% planned, 48.4% placed, 55% after the tree and 10,622 hold buffers | runs p3, p4 |
 | aspect ratio | 5:1 | 5.00 (die 324.0 x 64.8 um) | run p3 |
 | SLVT share | at most 32% | 0% | run p3, `make check-vt` |
 | layers | signals M1 to M7, power M8 and M9 | signal pins on M4 and M5, supply pins on M9, routing limited to M7 | run p3, `make check-floorplan` |
 | static IR drop | within 3% a rail | not run yet | |
-| placed cells | about 50,000 | 46,126 cells and 3,212 taps | run p3 |
+| placed cells | about 50,000 | 46,126 cells and 3,212 taps at placement, 58,823 instances after the tree and hold repair | runs p3, p4 |
 | accepted beats a cycle | at least 0.98 | 1.0000 | bench `+test=workload` |
 | latency | at most 7 cycles | 6 | bench `+test=workload` |
 
@@ -55,7 +55,9 @@ The design is one flat level, so the flat-timing script that a hierarchy needs d
 
 Closed: the specification and the review table, the protocol models, the complete RTL, the testbench with every run passing, coverage of 100% of lines and 99.6% of branches (the branch left is the test-mode reset bypass, which the functional bench holds low), mutants at the bar with one survivor (a capture enable in `rdu_regs` that no access can reach), the four-state simulation, 16 scan chains stitched in placement, the constraints of both modes, the flow through placement with its checks, and `signoff run --early` with no failing item (run p3).
 
+RTL freeze is declared at commit 0881026: `rtl/` and `sim/` have not changed since, and later RTL changes need a reason from a report, a review or a failing test. The outline is 324.00 x 64.80 um (20,995.2 um2 of die), with a core of 321.84 x 62.64 um.
+
 Open:
-- The clock tree, routing, GDS, hand-off views and a whole sign-off run have not been completed.
-- Timing at placement is 30 ps short of the period in run p3. The path behind it has been shortened in the RTL since (0881026) and has not yet been placed again.
-- RTL freeze has not been declared, so the outline is not yet among the locked limits.
+- Detailed routing, GDS, the hand-off views and a whole sign-off run have not been completed (run p4 was in detailed routing).
+- Hold repair added 10,622 buffers, mostly on the ingress inputs, and took utilization to 55%.
+- The outline is not yet among the locked limits.
