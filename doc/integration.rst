@@ -43,7 +43,7 @@ Port timing is budgeted from the mean clock arrival at the block's registers. Th
 Resets and test
 ---------------
 
-``rst_n`` and ``rst_axi_n`` are asynchronous, active low, and each must be held for its minimum length (8 cycles of ``clk`` and 4 cycles of ``clk_axi``). ``test_mode`` bypasses the reset synchronizers and must be low in functional operation. ``scan_en`` enables shift on the 16 chains, whose inputs and outputs are ``scan_in`` and ``scan_out``. Shift runs at 10 ns on both clocks.
+``rst_n`` and ``rst_axi_n`` are asynchronous, active low, and each must be held for its minimum length (8 cycles of ``clk`` and 4 cycles of ``clk_axi``). ``test_mode`` bypasses the reset synchronizers and must be low in functional operation. ``scan_en`` enables shift on the 16 chains, whose inputs and outputs are ``scan_in`` and ``scan_out``. Shift runs at 10 ns on both clocks. ``scan_en`` must change only with the 10 ns test clock and settle a whole test period before the next capture edge, because the flow times its tree of over 11,000 loads across ten core periods. Capture through a ``scan_en`` change at the functional clock is not supported.
 
 Power
 -----
