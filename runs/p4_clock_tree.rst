@@ -34,4 +34,6 @@ After the SDC is read again with the tree built, repair took setup to met and in
      - not run
      - 391,741 um
 
-The global route uses M2 at 36%, M3 at 32%, M4 at 20%, M6 at 9% and M5 and M7 little. Utilization rose from the planned 51.8% to 55% through the hold buffers, which the 12% allowance of the outline did not foresee in full. Detailed routing, the final report and sign-off had not finished when this record was written.
+The global route uses M2 at 36%, M3 at 32%, M4 at 20%, M6 at 9% and M5 and M7 little. Utilization rose from the planned 51.8% to 55% through the hold buffers, which the 12% allowance of the outline did not foresee in full. Detailed routing started from this global route at 21:33 with 8 threads. Its first pass left 23,856 violations after 28 minutes, and the first repair pass was at 60% with 14,973 when the run was ended at 22:15, because the process that controlled it stopped. It was restarted from the same global-route database at 22:22 with 14 threads (``build/rdu``, stage stamps unchanged), followed by the final stage. Its result, the GDS, the hand-off views and sign-off were not available when this record was written.
+
+An earlier route of the same flow (20:54, before the clock-gate fix) was stopped in detailed routing because ``signoff run --early`` found 64 registers without a clock behind the gate ``u_column_2.g_entry[5].u_gate.u_icg``, whose clock pin the tree builder had left open.
