@@ -53,7 +53,7 @@ The design is one flat level, so the flat-timing script that a hierarchy needs d
 
 ## Closed and open
 
-Closed: the specification and the review table, the protocol models, the complete RTL, the testbench with every run passing, coverage of 100% of lines and 99.6% of branches (the branch left is the test-mode reset bypass, which the functional bench holds low), mutants at the bar with one survivor (a capture enable in `rdu_regs` that no access can reach), the four-state simulation, 16 scan chains stitched in placement, the constraints of both modes, the flow through placement with its checks, and `signoff run --early` with no failing item (run p3).
+Closed: the specification and the review table, the protocol models, the complete RTL, the testbench with every run passing, coverage of 100% of lines and 99.6% of branches (the branch left is the test-mode reset bypass, which the functional bench holds low), mutants at the bar with one survivor (a capture enable in `rdu_regs` that no access can reach), the four-state simulation, gate-level simulation of the synthesized netlist (every run passes from three random starts and from all ones; the final netlist does not exist yet), 16 scan chains stitched in placement, the constraints of both modes, the flow through placement with its checks, and `signoff run --early` with no failing item (run p3).
 
 RTL freeze is declared at commit 0881026: `rtl/` and `sim/` have not changed since, and later RTL changes need a reason from a report, a review or a failing test. The outline is 324.00 x 64.80 um (20,995.2 um2 of die), with a core of 321.84 x 62.64 um.
 
