@@ -58,4 +58,4 @@ Every run is at ``CHILDREN`` = 32 with 8 threads, timed at SS with the flow SDC 
      - 8,814 (design area 11,061 with macros, 55%)
      - ``p4_clock_tree.rst``
 
-Hold and DRC are not measured before the clock tree and routing. Detailed routing of p4 was restarted at 22:22 and had not finished when this table was written.
+Hold and DRC are not measured before the clock tree and routing. Detailed routing of p4 was restarted at 22:22 and stopped in its fifth pass with 5,492 violations, most of them on M4 and M5 (see the record).

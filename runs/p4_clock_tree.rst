@@ -34,6 +34,34 @@ After the SDC is read again with the tree built, repair took setup to met and in
      - not run
      - 391,741 um
 
-The global route uses M2 at 36%, M3 at 32%, M4 at 20%, M6 at 9% and M5 and M7 little. Utilization rose from the planned 51.8% to 55% through the hold buffers, which the 12% allowance of the outline did not foresee in full. Detailed routing started from this global route at 21:33 with 8 threads. Its first pass left 23,856 violations after 28 minutes, and the first repair pass was at 60% with 14,973 when the run was ended at 22:15, because the process that controlled it stopped. It was restarted from the same global-route database at 22:22 with 14 threads (``build/rdu``, stage stamps unchanged), followed by the final stage. Its result, the GDS, the hand-off views and sign-off were not available when this record was written.
+The global route uses M2 at 36%, M3 at 32%, M4 at 20%, M6 at 9% and M5 and M7 little. Utilization rose from the planned 51.8% to 55% through the hold buffers, which the 12% allowance of the outline did not foresee in full. Detailed routing started from this global route at 21:33 with 8 threads. Its first pass left 23,856 violations after 28 minutes, and the first repair pass was at 60% with 14,973 when the run was ended at 22:15, because the process that controlled it stopped. It was restarted from the same global-route database at 22:22 with 14 threads (``build/rdu``, stage stamps unchanged), followed by the final stage. The restarted route did not converge within the session:
+
+.. list-table::
+   :header-rows: 1
+
+   * - detailed route pass
+     - violations
+   * - 0
+     - 23,856
+   * - 1
+     - 8,038
+   * - 2
+     - 7,280
+   * - 3
+     - 5,621
+   * - 4
+     - 5,492
+
+After pass 4 nearly all of them sit on M4 and M5 and the vias between them::
+
+    Viol/Layer          M2     M3     M4     V4     M5     V5     M6
+    CutSpcTbl            0      0      0    187      0     42      0
+    EOL                  0      0      3      0    440      0      0
+    Metal Spacing        1      2    741      0    213      0      2
+    Rect Only            0      0    680      0      0      0      0
+    Short                0      0     55    196    217      7     12
+    eolKeepOut           0      0    684      0   1958      0     26
+
+M4 carries the macros' pins (about 200 on each 33.6 um west edge, at a 0.144 um pitch) and the horizontal edge pins, and M5 carries the vertical edge pins and the grid straps that land on the macros' M4 supply pins. The markers have not been located yet, so the cause is not known: the next step is to write the router's marker report and read where they fall (macro pin edges, the straps over the macros, or the pin rows on the north and south edges) before the grid or the pin layers are changed. The run was stopped in pass 5, so no routed database, GDS, hand-off views or sign-off exist from it.
 
 An earlier route of the same flow (20:54, before the clock-gate fix) was stopped in detailed routing because ``signoff run --early`` found 64 registers without a clock behind the gate ``u_column_2.g_entry[5].u_gate.u_icg``, whose clock pin the tree builder had left open.

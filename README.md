@@ -58,6 +58,6 @@ Closed: the specification and the review table, the protocol models, the complet
 RTL freeze is declared at commit 0881026: `rtl/` and `sim/` have not changed since, and later RTL changes need a reason from a report, a review or a failing test. The outline is 324.00 x 64.80 um (20,995.2 um2 of die), with a core of 321.84 x 62.64 um.
 
 Open:
-- Detailed routing, GDS, the hand-off views and a whole sign-off run have not been completed (run p4 was in detailed routing).
+- Detailed routing does not converge yet: run p4 stood at 5,492 violations after five passes, nearly all on M4 and M5, and was stopped. GDS, the hand-off views and a whole sign-off run have not been made.
 - Hold repair added 10,622 buffers, mostly on the ingress inputs, and took utilization to 55%.
 - The outline is not yet among the locked limits.
