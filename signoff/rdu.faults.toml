@@ -34,3 +34,18 @@ build = "openroad -no_init -no_splash -threads 1 -exit tests/faults/chain_across
 command = "make check-floorplan"
 says = "has flops of clk and clk_axi"
 needs = ["build/rdu/results/asap7/rdu/base/3_place.odb"]
+
+# own check on the final netlist
+[[fault]]
+name = "swapped_scan_inputs"
+build = "make scan-break"
+command = "make scan-sim SCAN_NETLIST=build/scan/broken/6_final.v"
+says = "SCAN SHIFT FAIL"
+needs = ["build/rdu/results/asap7/rdu/base/6_final.v", "build/rdu/results/asap7/rdu/base/scan_chains.txt"]
+
+# own check on the rtl
+[[fault]]
+name = "credit_without_reset"
+patch = "tests/faults/credit_without_reset.patch"
+command = "make xcheck"
+says = "XCHECK FAIL"

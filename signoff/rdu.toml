@@ -1,4 +1,4 @@
-include = "signoff/rdu.limits.toml"
+include = ["signoff/rdu.limits.toml", "signoff/rdu.faults.toml"]
 design = "design.json"
 related_clocks = [["clk", "clk_axi"]]
 patience = 4
