@@ -45,6 +45,8 @@ foreach entry $::gate_clocks {
 # buffer nearest its clock pins, so the macro is clocked with that leaf's
 # flops and the leaf itself carries no extra load. The leaves named for clk
 # alone drive clock gates, about 130 ps earlier, and are passed over.
+# The buffer stands just outside the halo beside the clock pins, because
+# one left at a leaf 45 um away clocked its macro 110 ps after the flops.
 set leaves {}
 foreach inst [$block getInsts] {
   set output [$inst findITerm Y]
@@ -83,7 +85,8 @@ dict for {name pins} $macros {
   foreach pin $pins {
     [$macro findITerm $pin] connect $net
   }
-  $buffer setLocation {*}[$best getLocation]
+  set halo [ord::microns_to_dbu [lindex $::env(RDU_MACRO_HALO) 0]]
+  $buffer setLocation [expr {[[$macro getBBox] xMin] - $halo - [[$buffer getMaster] getWidth]}] $y
   $buffer setPlacementStatus PLACED
   puts [format "cts: %s clocked beside %s, %.1f um from its pins" $name [$best getName] \
     [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
