@@ -57,8 +57,8 @@ stage = if [ -f $(RESULTS)/$(3) ] && [ "$$(cat $(STAMPS)/$(1) 2>/dev/null)" = "$
 		mkdir -p $(STAMPS) && echo $(2) > $(STAMPS)/$(1); \
 	fi
 
-.PHONY: all synth floorplan place cts route final handoff signoff clean
-all: final
+.PHONY: all synth floorplan place cts route final gds eco handoff signoff clean
+all: gds
 
 synth:
 	@test -n "$(RTL)" || { echo "no rtl in $(RTL_DIR)"; exit 1; }
@@ -79,13 +79,35 @@ route: cts
 final: route
 	@$(call stage,final,$(final_key),6_final.odb,do-final,$(DONT_USE))
 
+# the stream-out merges the cell layouts, and the buffer macro stays a black box
+gds: final
+	@$(call stage,gds,$(final_key),6_final.gds,do-gds,$(DONT_USE))
+
+# timing repair on the routed database, then the final report and the
+# stream-out again on the repaired database. Its detailed route does not
+# finish yet, so the hand-off and sign-off take the database of make gds.
+ECO_INPUTS = flow/eco.tcl
+eco_key := $(call key,$(ECO_INPUTS),$(final_key))
+ECO_RESULTS = $(BUILD)/results/asap7/rdu/eco
+
+eco: gds
+	@if [ -f $(ECO_RESULTS)/6_final.gds ] && [ "$$(cat $(STAMPS)/eco 2>/dev/null)" = "$(eco_key)" ]; then \
+		echo "eco is up to date"; \
+	else \
+		rm -f $(STAMPS)/eco && rm -rf $(ECO_RESULTS) && mkdir -p $(ECO_RESULTS) && \
+		$(ORFS) DONT_USE_CELLS="$(DONT_USE)" ECO_DIR=$(abspath $(ECO_RESULTS)) \
+			RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco run && \
+		$(ORFS) DONT_USE_CELLS="$(DONT_USE)" FLOW_VARIANT=eco do-6_report do-gds && \
+		echo $(eco_key) > $(STAMPS)/eco; \
+	fi
+
 # views for chip integration, each timing session with one corner loaded
 HANDOFF = build/handoff
 HANDOFF_WORK = $(HANDOFF)/work
 HANDOFF_RUN = $(ORFS) HANDOFF_DIR=$(abspath $(HANDOFF)) HANDOFF_WORK=$(abspath $(HANDOFF_WORK)) \
 	RUN_SCRIPT=$(ROOT)/flow/handoff.tcl run
 
-handoff: final
+handoff: gds
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF_WORK)
 	cp $(RESULTS)/6_final.gds $(HANDOFF)/rdu.gds
 	cp $(RESULTS)/6_final.v $(HANDOFF)/rdu.v
@@ -113,7 +135,7 @@ handoff: final
 SIGNOFF_OUT = build/signoff/rdu
 FINAL_ODB = $(RESULTS)/6_final.odb
 
-signoff: final handoff
+signoff: gds handoff
 	@status=0; \
 	signoff run signoff/rdu.toml --out $(SIGNOFF_OUT) > $(BUILD)/signoff.log 2>&1; \
 	tail -n 1 $(BUILD)/signoff.log; \

@@ -149,7 +149,7 @@ The macros stand in one row across the middle, in R0, so their pins face west to
 Power grid
 ~~~~~~~~~~
 
-M1 and M2 carry the standard-cell rails. M5 straps run over the rows and land on the macros' M4 supply pins. M6 and a sparse M7 tie them to M8 and M9 straps, and the block's supply pins are the M9 straps, where chip integration joins them. The IR-drop limit of 3% of 0.63 V (18.9 mV) is the block's whole allowance. Chip integration gives its own grid a share of the drop on top of the block's figure.
+M1 and M2 carry the standard-cell rails. M5 straps run over the rows and land on the macros' M4 supply pins. M6, and M7 pairs every 10.8 um, tie them to M8 and M9 straps, and the block's supply pins are the M9 straps, where chip integration joins them. The IR-drop limit of 3% of 0.63 V (18.9 mV) is the block's whole allowance. Chip integration gives its own grid a share of the drop on top of the block's figure.
 
 Clocks
 ------
@@ -235,4 +235,4 @@ The outline follows from the synthesized area of run p3.
    * - total
      - 10,452.4
 
-At 52% the core needs 20,101 um2. A 5:1 die with a 1.08 um margin on each side, (5H - 2.16)(H - 2.16) = 20,101, gives H = 64.7 um. The core is rounded to 232 rows of 0.27 um, so the die is 324.00 x 64.80 um and the core 321.84 x 62.64 um (20,160 um2, 51.8% planned). The control band is 59.40 um wide and the eight columns 32.805 um each. The macros' south edges sit on row 54 (y = 15.66 um).
+At 52% the core needs 20,101 um2. A 5:1 die with a 1.08 um margin on each side, (5H - 2.16)(H - 2.16) = 20,101, gives H = 64.7 um. The core is rounded to 232 rows of 0.27 um, so the die is 324.00 x 64.80 um and the core 321.84 x 62.64 um (20,160 um2, 51.8% planned). The control band is 59.40 um wide and the eight columns 32.805 um each. The macros' south edges sit on row 52 (y = 15.12 um), the row boundary nearest the middle at which the macro pins lie on the M4 tracks, and each macro's x is moved west by whole sites until its pins lie on the M5 tracks.

@@ -57,5 +57,25 @@ Every run is at ``CHILDREN`` = 32 with 8 threads, timed at SS with the flow SDC 
      - not run
      - 8,814 (design area 11,061 with macros, 55%)
      - ``p4_clock_tree.rst``
+   * - p5
+     - 0881026 (RTL), 9361a2d (flow)
+     - GDS and sign-off
+     - -4.8 (sign-off, SS)
+     - -8.5
+     - -9.7 at FF
+     - 0
+     - 0 after detailed route; sign-off DRC passes
+     - 8,627 (design area 10,968 with macros, 54%)
+     - ``p5_routing.rst``
+   * - p6
+     - 0881026 (RTL), 935049d (flow)
+     - GDS, hand-off views and sign-off
+     - -11.1 (sign-off, SS)
+     - -55.5
+     - -8.0 at FF
+     - 0
+     - 0 after detailed route; sign-off DRC passes
+     - 8,625 (design area 10,965 with macros, 54%)
+     - ``p6_grid_and_eco.rst``
 
-Hold and DRC are not measured before the clock tree and routing. Detailed routing of p4 was restarted at 22:22 and stopped in its fifth pass with 5,492 violations, most of them on M4 and M5 (see the record).
+From p5 on, WNS, TNS and hold are sign-off's figures on the routed database, with parasitics extracted from the layout. Hold and DRC are not measured before the clock tree and routing. Detailed routing of p4 was stopped in its fifth pass with 5,492 violations, all of them at the SRAM pin edges, which run p5 cured by putting the pins on the routing tracks.

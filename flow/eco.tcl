@@ -1,0 +1,162 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_final.odb 6_final.sdc
+set block [ord::get_db_block]
+set out $::env(ECO_DIR)
+
+set ::clock_tree_built 1
+read_sdc $::env(RDU_SDC)
+set_propagated_clock [all_clocks]
+
+# the same scan_en exception as after the tree, for the same reason: the
+# enable only switches in shift, at 10 ns, and func holds it at 0
+set_multicycle_path -setup 10 -from [get_ports scan_en]
+set_multicycle_path -hold 9 -from [get_ports scan_en]
+
+# parasitics of the routed layout, one read per corner
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $out/7_eco_before.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $out/7_eco_before.spef
+}
+
+proc eco_report {stage} {
+  puts "eco: $stage"
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns -max
+  report_tns -min
+  foreach corner $::env(CORNERS) {
+    puts "eco: $stage, corner $corner"
+    report_check_types -scenes $corner -max_delay -min_delay -format slack_only
+  }
+}
+eco_report "routed"
+
+# the routed cells stay where they are, so only new and resized cells move
+remove_fillers
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+
+source $::env(FASTROUTE_TCL)
+source $::env(RDU_FLOW)/pre_global_route.tcl
+global_route -start_incremental
+
+# repair would build trees from the global route and stopped on one of them
+# (RSZ-0074), so changed nets are estimated from placement and every other
+# net keeps its extracted parasitics
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $out/7_eco_before.spef
+}
+
+# a buffer at every port
+# the scan ports were joined after the flow buffered the ports, so a port
+# whose net meets anything but one buffer gets one of its own. Unread inputs
+# and tied outputs are left as they are.
+set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set added 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net isSpecial] || [$bterm getSigType] eq "CLOCK"} continue
+  set masters [lmap iterm [$net getITerms] {[[$iterm getInst] getMaster] getName}]
+  if {[llength $masters] == 0 || [string match TIE* [lindex $masters 0]]} continue
+  if {[llength $masters] == 1 && [string match BUF* [lindex $masters 0]]} continue
+  set name [$bterm getName]
+  set buffer [odb::dbInst_create $block $port_buffer "port_buffer_$added"]
+  set port_net [odb::dbNet_create $block "port_net_$added"]
+  $bterm disconnect
+  $bterm connect $port_net
+  if {[$bterm getIoType] eq "INPUT"} {
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $net
+  } else {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
+  }
+  set box [$bterm getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [[$block getCoreArea] xMin]), [[$block getCoreArea] xMax] - 1000)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [[$block getCoreArea] yMin]), [[$block getCoreArea] yMax] - 1000)}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts "eco: $name gets port_buffer_$added"
+  incr added
+}
+global_connect
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $out/7_eco_before.spef
+}
+
+# slew and load first, then timing; the margins cover the gap between this
+# extraction and sign-off's
+repair_design
+repair_timing -setup_margin 5 -hold_margin 4 -max_buffer_percent 5 -verbose
+
+# a cell sized up in place can overlap its neighbour, so it moves too
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $before $name]
+      && [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+detailed_placement
+
+# nets of new, resized or moved cells are routed again
+set touched {}
+set changed 0
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+  set now [list [[$inst getMaster] getName] [$inst getLocation]]
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    dict set touched [$net getName] $net
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: $changed cells new, resized or moved, [dict size $touched] nets to route again"
+
+global_route -end_incremental
+global_connect
+check_placement
+
+# fillers go back only after routing, as in the flow's own route stage
+detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -verbose 1
+if {![design_is_routed]} {
+  error "eco: nets left unrouted"
+}
+set violations [detailed_route_num_drvs]
+if {$violations > 0} {
+  error "eco: detailed route left $violations violations"
+}
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $out/7_eco_after.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $out/7_eco_after.spef
+}
+eco_report "after the eco"
+
+# the final stage of the flow takes this as its filled database
+write_db $out/6_1_fill.odb
+file copy -force $::env(RESULTS_DIR)/6_final.sdc $out/6_1_fill.sdc
