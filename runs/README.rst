@@ -79,3 +79,5 @@ Every run is at ``CHILDREN`` = 32 with 8 threads, timed at SS with the flow SDC 
      - ``p6_grid_and_eco.rst``
 
 From p5 on, WNS, TNS and hold are sign-off's figures on the routed database, with parasitics extracted from the layout. Hold and DRC are not measured before the clock tree and routing. Detailed routing of p4 was stopped in its fifth pass with 5,492 violations, all of them at the SRAM pin edges, which run p5 cured by putting the pins on the routing tracks.
+
+``signoff.csv`` holds sign-off's main figures of run p6, written by ``signoff run signoff/rdu.toml --record``. Sign-off's record check compares later runs with it.

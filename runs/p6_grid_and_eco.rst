@@ -42,7 +42,18 @@ Sign-off on the routed database
      - 85.6 mW
      - 85.7 mW
 
-The scan fault's error comes from the copied configuration, whose fault still names the netlist of the ECO stage. The worst setup path is the same C1 to C2 path as in p5, through the slot lookup of the tree table.
+The scan fault's error came from the copied configuration, whose fault still named the netlist of the ECO stage. With the committed configuration, which signs off the routed database of ``make gds``, the faults check passes 7 of 7 and the run gives::
+
+    SIGNOFF FAIL rdu (not signed off): 27 passed; failed: slack, electrical
+
+Both failing checks have their items in ``signoff/pending``. The project's own checks on the same database and netlist pass::
+
+    SCAN SHIFT PASS: 16 chains, longest 776 stages, 14134 bits checked in 1616 cycles
+    PASS check_vt: SLVT share 1.08% is within the limit of 32%
+    PASS check_floorplan: every floorplan and scan item is met
+    XCHECK PASS 279 cycles and 30 result beats without an unknown control output
+
+``make handoff`` wrote every view from this database. The worst setup path is the same C1 to C2 path as in p5, through the slot lookup of the tree table.
 
 ECO stage
 ---------

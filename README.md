@@ -6,7 +6,7 @@ Martos-RDU is the in-network reduction unit of one 400G port of a 25.6 Tb/s swit
 
 The picture is the routed design of run p6 (grey SRAMs, blue flops, green logic, orange buffers, magenta clock gates, red taps, dark grey fillers), drawn by `make picture`.
 
-**The design is not signed off.** Run p6 went through every stage to GDS, and `signoff run` on its routed database passed 26 checks and failed on timing slack (-11.1 ps of setup at SS, -8.0 ps of hold at FF), the slew limit on 275 pins, six scan ports without a buffer, one own-check fault and the missing record. The figures below come from RTL commit 0881026 and run p6 (flow 935049d) unless another run is named.
+**The design is not signed off.** Run p6 went through every stage to GDS and the hand-off views. `signoff run` on its routed database passes 27 checks and fails two, timing slack (-11.1 ps of setup at SS, -8.0 ps of hold at FF) and electrical (the slew limit on 275 pins, six scan ports without a buffer), whose items stand in `signoff/pending`. The figures below come from RTL commit 0881026 and run p6 (flow 935049d) unless another run is named.
 
 | target | specification | measured | source |
 |---|---|---|---|
