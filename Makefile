@@ -2,7 +2,8 @@ FLOW_HOME ?= /opt/orfs/flow
 BUILD ?= build/rdu
 RTL_DIR ?= rtl
 CHILDREN ?= 32
-NUM_CORES ?= 8
+# every stage runs at this thread count, so that runs repeat
+NUM_CORES = 8
 
 SHELL := /bin/bash
 .DEFAULT_GOAL := all
@@ -30,9 +31,9 @@ SYNTH_INPUTS = $(RTL) constraints/rdu_flow.sdc flow/config.mk flow/synth.mk
 FLOORPLAN_INPUTS = flow/floorplan.mk flow/rc.tcl flow/columns.tcl flow/checks.tcl \
 	flow/pre_floorplan.tcl flow/post_floorplan.tcl flow/scan_swap.tcl flow/macros.tcl \
 	flow/tapcell.tcl flow/pdn.tcl flow/post_pdn.tcl
-PLACE_INPUTS = flow/place.mk flow/pins.tcl flow/post_global_place.tcl \
+PLACE_INPUTS = flow/place.mk flow/pins.tcl flow/post_global_place.tcl flow/drive_limits.tcl \
 	flow/scan_chains.tcl flow/post_detail_place.tcl
-CTS_INPUTS = flow/cts.mk flow/pre_cts.tcl flow/cts.tcl
+CTS_INPUTS = flow/cts.mk flow/pre_cts.tcl flow/cts.tcl flow/clock_balance.tcl
 ROUTE_INPUTS = flow/route.mk flow/pre_global_route.tcl
 FINAL_INPUTS = flow/final.mk flow/final_report.tcl
 
@@ -58,7 +59,7 @@ stage = if [ -f $(RESULTS)/$(3) ] && [ "$$(cat $(STAMPS)/$(1) 2>/dev/null)" = "$
 	fi
 
 .PHONY: all synth floorplan place cts route final gds eco handoff signoff clean
-all: gds
+all: eco
 
 synth:
 	@test -n "$(RTL)" || { echo "no rtl in $(RTL_DIR)"; exit 1; }
@@ -84,8 +85,8 @@ gds: final
 	@$(call stage,gds,$(final_key),6_final.gds,do-gds,$(DONT_USE))
 
 # timing repair on the routed database, then the final report and the
-# stream-out again on the repaired database. Its detailed route does not
-# finish yet, so the hand-off and sign-off take the database of make gds.
+# stream-out again on the repaired database, which the hand-off views and
+# sign-off take
 ECO_INPUTS = flow/eco.tcl
 eco_key := $(call key,$(ECO_INPUTS),$(final_key))
 ECO_RESULTS = $(BUILD)/results/asap7/rdu/eco
@@ -104,13 +105,13 @@ eco: gds
 # views for chip integration, each timing session with one corner loaded
 HANDOFF = build/handoff
 HANDOFF_WORK = $(HANDOFF)/work
-HANDOFF_RUN = $(ORFS) HANDOFF_DIR=$(abspath $(HANDOFF)) HANDOFF_WORK=$(abspath $(HANDOFF_WORK)) \
+HANDOFF_RUN = $(ORFS) FLOW_VARIANT=eco HANDOFF_DIR=$(abspath $(HANDOFF)) HANDOFF_WORK=$(abspath $(HANDOFF_WORK)) \
 	RUN_SCRIPT=$(ROOT)/flow/handoff.tcl run
 
-handoff: gds
+handoff: eco
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF_WORK)
-	cp $(RESULTS)/6_final.gds $(HANDOFF)/rdu.gds
-	cp $(RESULTS)/6_final.v $(HANDOFF)/rdu.v
+	cp $(ECO_RESULTS)/6_final.gds $(HANDOFF)/rdu.gds
+	cp $(ECO_RESULTS)/6_final.v $(HANDOFF)/rdu.v
 	cp constraints/rdu_flow.sdc constraints/rdu_func.sdc constraints/rdu_shift.sdc $(HANDOFF)/
 	sed '/^set_driving_cell/d' constraints/rdu_flow.sdc > $(HANDOFF_WORK)/rdu_flow.sdc
 	cp constraints/rdu_func.sdc $(HANDOFF_WORK)/
@@ -133,14 +134,14 @@ handoff: gds
 
 # sign-off and the project's own checks all run, and any failure fails the target
 SIGNOFF_OUT = build/signoff/rdu
-FINAL_ODB = $(RESULTS)/6_final.odb
+FINAL_ODB = $(ECO_RESULTS)/6_final.odb
 
-signoff: gds handoff
+signoff: eco handoff
 	@status=0; \
 	signoff run signoff/rdu.toml --out $(SIGNOFF_OUT) > $(BUILD)/signoff.log 2>&1; \
 	tail -n 1 $(BUILD)/signoff.log; \
 	tail -n 1 $(BUILD)/signoff.log | grep -q -E '^SIGNOFF (PASS|OPEN)' || status=1; \
-	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(RESULTS)/6_final.v || status=1; \
+	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(ECO_RESULTS)/6_final.v || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	$(MAKE) --no-print-directory check-vt CHECK_ODB=$(FINAL_ODB) || status=1; \
 	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(FINAL_ODB) || status=1; \

@@ -5,9 +5,12 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(RDU_FLOW)/cts.tcl
 
-# the sdc carries 8 ps of hold uncertainty already, and most shift paths
-# miss a 10 ps margin by less than 4 ps, so the margin is kept small
-export HOLD_SLACK_MARGIN = 4
+# hold repair aims this far past the constraint (ps), which carries 8 ps of
+# hold uncertainty already: on the 100 worst hold endpoints of run p6 at the
+# fast corner, the routed slack fell 3.5 to 13.1 ps below the estimate at
+# global route (the SRAM write data 4.6 to 13.1), see the run record of the
+# correlation
+export HOLD_SLACK_MARGIN = 15
 
 # the sram clock buffers stand just outside the macro halo
 export RDU_MACRO_HALO = $(MACRO_PLACE_HALO)

@@ -113,6 +113,12 @@ source /opt/signoff/sdc.tcl
 set ::clock_tree_built 1
 cts_report_latency
 
+# the gated groups and the free tree to one insertion
+source $::env(RDU_FLOW)/clock_balance.tcl
+global_connect
+estimate_parasitics -placement
+cts_report_latency
+
 # clk_axi to the insertion delay of clk
 # the two clocks are timed as synchronous, so the short axi tree gets a
 # chain of buffers at its root until its mean arrival at the slow corner
@@ -158,11 +164,10 @@ cts_report_latency
 read_sdc $::env(RDU_SDC)
 set_propagated_clock [all_clocks]
 
-# the flow sdc leaves scan_en free so that shift paths get hold repair, but
-# the enable only switches in shift, at 10 ns, and func holds it at 0, so its
-# tree of over 11,000 loads gets ten core periods instead of one
-set_multicycle_path -setup 10 -from [get_ports scan_en]
-set_multicycle_path -hold 9 -from [get_ports scan_en]
+# the flow sdc leaves scan_en free so that shift paths get hold repair, and
+# its tree is timed in one core period like any other input, without an
+# exception
+source $::env(RDU_FLOW)/drive_limits.tcl
 estimate_parasitics -placement
 report_clock_skew -setup
 report_clock_skew -hold
@@ -171,6 +176,10 @@ report_worst_slack -min
 report_tns
 
 write_db $::env(RESULTS_DIR)/4_1_balanced.odb
+
+# slew, load and fanout first, on the tree's own wires, with the margins of
+# the flow configuration
+repair_design_helper
 
 # scan shift gives thousands of short paths between neighbouring flops, so
 # hold repair needs more buffers than the stock fifth of the cell count

@@ -7,10 +7,6 @@ set ::clock_tree_built 1
 read_sdc $::env(RDU_SDC)
 set_propagated_clock [all_clocks]
 
-# the same scan_en exception as after the tree, for the same reason: the
-# enable only switches in shift, at 10 ns, and func holds it at 0
-set_multicycle_path -setup 10 -from [get_ports scan_en]
-set_multicycle_path -hold 9 -from [get_ports scan_en]
 
 # parasitics of the routed layout, one read per corner
 define_process_corner -ext_model_index 0 X
@@ -108,9 +104,9 @@ foreach inst [$block getInsts] {
 }
 detailed_placement
 
-# nets of new, resized or moved cells are routed again
-set touched {}
+# what the repair changed, by kind
 set changed 0
+set kinds [dict create]
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
     $inst setPlacementStatus PLACED
@@ -119,19 +115,54 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
   incr changed
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} continue
-    dict set touched [$net getName] $net
+  if {![dict exists $before $name]} {
+    regsub {_?[0-9]+$} $name {} kind
+    dict incr kinds "new $kind"
+  } elseif {[lindex [dict get $before $name] 0] ne [lindex $now 0]} {
+    dict incr kinds "resized"
+  } else {
+    dict incr kinds "moved"
   }
 }
-dict for {name net} $touched {
+set removed 0
+dict for {name entry} $before {
+  if {[$block findInst $name] eq "NULL"} {
+    incr removed
+  }
+}
+dict for {kind count} $kinds {
+  puts "eco: $count cells $kind"
+}
+puts "eco: $changed cells new, resized or moved, $removed removed"
+
+if {$changed == 0 && $removed == 0} {
+  # nothing to route: the routed layout stands as it is
+  puts "eco: the routed layout meets the repair's targets, so nothing is routed again"
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
+  write_db $out/6_1_fill.odb
+  file copy -force $::env(RESULTS_DIR)/6_final.sdc $out/6_1_fill.sdc
+  exit
+}
+
+# the router does not route only the changed nets of a routed database: on
+# run p6 with one net changed it worked through every net at the pace and
+# memory of a full route, and with the repair's cells and the other wires
+# left in place it stood at about 605,000 violations in its first pass. So
+# every signal net loses its wires here and is routed again from the global
+# route, whose guides stay; that is the flow's own detailed route, on the
+# repaired placement
+set destroyed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
+    incr destroyed
   }
 }
-puts "eco: $changed cells new, resized or moved, [dict size $touched] nets to route again"
+puts "eco: wires of $destroyed signal nets taken off for the detailed route"
 
 global_route -end_incremental
 global_connect

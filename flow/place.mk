@@ -3,3 +3,10 @@ export POST_GLOBAL_PLACE_TCL = $(RDU_FLOW)/post_global_place.tcl
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 export POST_DETAIL_PLACE_TCL = $(RDU_FLOW)/post_detail_place.tcl
+
+# design repair splits nets over the flow's fanout limit, and repairs slew
+# and load with margins: in run p6 the routed slew of long nets came out up
+# to 50% over the estimate of global route, where repair had met the limit
+export PRE_RESIZE_TCL = $(RDU_FLOW)/drive_limits.tcl
+export SLEW_MARGIN = 30
+export CAP_MARGIN = 20

@@ -269,6 +269,48 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   $load connect $previous
 }
 
+# a buffer at every scan port
+# the flow buffers the ports before the chains are stitched, and it gives none
+# to an input that the rtl leaves unread or an output that it ties, so each
+# scan port whose net meets anything but one buffer gets one here, beside its
+# pin; detailed placement legalizes it with the rest
+proc scan_port_buffer {block bterm} {
+  set net [$bterm getNet]
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 1 && [scan_is_buffer [[lindex $iterms 0] getInst]]} {
+    return 0
+  }
+  set name [string map {[ _ ] {}} [$bterm getName]]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "${name}_port_buffer"]
+  set port_net [odb::dbNet_create $block "${name}_port"]
+  $bterm disconnect
+  $bterm connect $port_net
+  if {[$bterm getIoType] eq "INPUT"} {
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $net
+  } else {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
+  }
+  set core [$block getCoreArea]
+  set box [$bterm getBBox]
+  set width [[$buffer getMaster] getWidth]
+  set height [[$buffer getMaster] getHeight]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - $width)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - $height)}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts "scan: [$bterm getName] gets [$buffer getName]"
+  return 1
+}
+set port_buffers 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  foreach port [list "scan_in\[$chain\]" "scan_out\[$chain\]"] {
+    incr port_buffers [scan_port_buffer $block [$block findBTerm $port]]
+  }
+}
+puts "scan: $port_buffers scan ports buffered after stitching"
+
 # audit the stitched netlist from every scan_in
 set stitched [dict create]
 for {set chain 0} {$chain < $chain_count} {incr chain} {

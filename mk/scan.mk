@@ -1,4 +1,4 @@
-SCAN_NETLIST ?= build/rdu/results/asap7/rdu/base/6_final.v
+SCAN_NETLIST ?= build/rdu/results/asap7/rdu/eco/6_final.v
 SCAN_CHAINS ?= build/rdu/results/asap7/rdu/base/scan_chains.txt
 SCAN_WORK ?= build/scan/sim
 SCAN_TIMEOUT ?= 1800

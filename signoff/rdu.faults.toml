@@ -38,10 +38,10 @@ needs = ["build/rdu/results/asap7/rdu/base/3_place.odb"]
 # own check on the final netlist
 [[fault]]
 name = "swapped_scan_inputs"
-build = "make scan-break SCAN_BROKEN=build/rdu/results/asap7/rdu/base/6_final.v"
+build = "make scan-break SCAN_BROKEN=build/rdu/results/asap7/rdu/eco/6_final.v"
 command = "make scan-sim"
 says = "SCAN SHIFT FAIL"
-needs = ["build/rdu/results/asap7/rdu/base/6_final.v", "build/rdu/results/asap7/rdu/base/scan_chains.txt"]
+needs = ["build/rdu/results/asap7/rdu/eco/6_final.v", "build/rdu/results/asap7/rdu/base/scan_chains.txt"]
 
 # own check on the rtl
 [[fault]]

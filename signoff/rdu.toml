@@ -5,8 +5,8 @@ patience = 4
 
 [files]
 synth = "build/rdu/results/asap7/rdu/base/1_2_yosys.v"
-odb = "build/rdu/results/asap7/rdu/base/6_final.odb"
-gds = "build/rdu/results/asap7/rdu/base/6_final.gds"
+odb = "build/rdu/results/asap7/rdu/eco/6_final.odb"
+gds = "build/rdu/results/asap7/rdu/eco/6_final.gds"
 
 [[mode]]
 name = "func"
