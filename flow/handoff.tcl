@@ -29,6 +29,27 @@ if {$view eq "model"} {
   # the chip's own clock arrival comes on top of the view's
   set_clock_latency -source 0 [all_clocks]
   write_timing_model -scene $corner -library_name rdu_$corner $out/rdu_$corner.lib
+
+  # the model writes the supplies as plain inputs, so they become supply
+  # pins at the library's own voltage
+  set stream [open $out/rdu_$corner.lib]
+  set text [read $stream]
+  close $stream
+  if {![regexp {nom_voltage\s*:\s*([0-9.]+);} $text -> voltage]} {
+    error "handoff: rdu_$corner.lib has no nom_voltage"
+  }
+  set supplies 0
+  foreach {name type} {VDD primary_power VSS primary_ground} {
+    set pattern "pin\\(\"$name\"\\) \\{\\s*direction : input;\\s*capacitance : \[0-9.\]+;\\s*\\}"
+    incr supplies [regsub $pattern $text "pg_pin(\"$name\") \{\n      voltage_name : $name;\n      pg_type : $type;\n    \}" text]
+  }
+  if {$supplies != 2} {
+    error "handoff: rdu_$corner.lib has $supplies of its two supply pins as plain inputs"
+  }
+  regsub {(nom_voltage\s*:\s*[0-9.]+;)} $text "\\1\n  voltage_map (VDD, $voltage);\n  voltage_map (VSS, 0.0);" text
+  set stream [open $out/rdu_$corner.lib w]
+  puts -nonewline $stream $text
+  close $stream
   if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $out/rdu.lef
   }
