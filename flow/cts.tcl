@@ -184,6 +184,20 @@ repair_design_helper
 # scan shift gives thousands of short paths between neighbouring flops, so
 # hold repair needs more buffers than the stock fifth of the cell count
 repair_timing_helper -max_buffer_percent 40
+
+# a pass of hold repair leaves endpoints that a further pass still mends (run
+# q1: one pass took the worst hold from -41.8 to -25.5 ps, with 7,830 ps of
+# TNS left), so it repeats until a pass adds no cell, at most four times
+for {set pass 2} {$pass <= 5} {incr pass} {
+  set cells [llength [$block getInsts]]
+  repair_timing -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
+    -max_buffer_percent 40 -verbose
+  set added [expr {[llength [$block getInsts]] - $cells}]
+  puts "cts: hold pass $pass added $added cells"
+  if {$added == 0} {
+    break
+  }
+}
 detailed_placement
 check_placement -verbose
 global_connect

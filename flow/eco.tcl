@@ -89,12 +89,30 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $out/7_eco_before.spef
 }
 
-# slew and load first, then timing
+# repair only where sign-off would fail
 # on run p6 this extraction read the same worst setup and hold as sign-off's
-# (-11.13 and -7.95 ps), so 1 ps of margin is enough, and a path that already
-# meets sign-off is left alone rather than routed again
-repair_design
-repair_timing -setup_margin 1 -hold_margin 1 -max_buffer_percent 5 -verbose
+# (-11.13 and -7.95 ps), so a layout that meets them here is left alone. Any
+# change routes every net again, which moves slack by a few ps, so a repair
+# aims 5 ps past the constraints, and hold repeats until a pass adds no cell.
+set setup_worst [sta::worst_slack_cmd max]
+set hold_worst [sta::worst_slack_cmd min]
+set slew_misses [sta::max_slew_violation_count]
+set cap_misses [sta::max_capacitance_violation_count]
+puts [format "eco: worst setup %.1f ps, worst hold %.1f ps, %d slew and %d load misses" \
+  [expr {$setup_worst * 1e12}] [expr {$hold_worst * 1e12}] $slew_misses $cap_misses]
+if {$slew_misses > 0 || $cap_misses > 0} {
+  repair_design
+}
+if {$setup_worst < 0 || $hold_worst < 0} {
+  repair_timing -setup_margin 5 -hold_margin 5 -max_buffer_percent 5 -verbose
+  for {set pass 2} {$pass <= 4} {incr pass} {
+    set cells [llength [$block getInsts]]
+    repair_timing -hold -setup_margin 5 -hold_margin 5 -max_buffer_percent 5 -verbose
+    if {[llength [$block getInsts]] == $cells} {
+      break
+    }
+  }
+}
 
 # a cell sized up in place can overlap its neighbour, so it moves too
 foreach inst [$block getInsts] {
