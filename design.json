@@ -60,7 +60,9 @@
       "+test=reset_core",
       "+test=reset_axi",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=meeting",
+      "+test=unaligned"
     ],
     "timescale": "1ns/1ps"
   },

@@ -216,7 +216,7 @@ The contribution that makes the bitmap equal to the mask completes the slot. Its
 Overflow
 ~~~~~~~~
 
-Each slot has a sticky overflow flag. A first write clears it. Each add sets it when the signed INT32 addition overflows in any lane of any beat. The flag therefore follows the order in which contributions were accepted: 0x7FFFFFFF, 1 and -1 in that order set it, and 0x7FFFFFFF, -1 and 1 do not. Bit 14 of every result beat carries the flag as it stands after the beat's own add, so it is final on the last beat. Every beat of a re-send carries the final flag of the kept result.
+Each slot has a sticky overflow flag. A first write clears it. Each add sets it when the signed INT32 addition overflows in any lane of any beat. The flag therefore follows the order in which contributions were accepted: 0x7FFFFFFF, 1 and -1 in that order set it, and 0x7FFFFFFF, -1 and 1 do not. Bit 14 of every result beat carries the flag as it stands after the beat's own add, so it is final on the last beat. Every beat of a re-send carries the final flag of the kept result. A beat changes the flag a fixed number of core cycles after it is taken, in the cycle in which it would be written into the output FIFO as a result beat.
 
 Latency and throughput
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -242,7 +242,7 @@ A contribution cut short is finished by the unit itself, which supplies zero bea
 Register map
 ------------
 
-Registers are 32 bits wide at 4-byte aligned addresses. Byte strobes are honoured, and a bit in a byte without its strobe keeps its value and takes no action. A read of an unmapped address returns zero with SLVERR, and a write to one completes with SLVERR and has no effect. A write to a read-only register completes with SLVERR and has no effect. A read of ``COUNTER_CLEAR`` returns zero with OKAY. Fields not listed read as zero.
+Registers are 32 bits wide at 4-byte aligned addresses. Address bits 1 and 0 are not decoded, so an access acts on the word at the address with both bits cleared, and the byte strobes alone select the bytes that a write changes. Byte strobes are honoured, and a bit in a byte without its strobe keeps its value and takes no action. A read of an unmapped address returns zero with SLVERR, and a write to one completes with SLVERR and has no effect. A write to a read-only register completes with SLVERR and has no effect. A read of ``COUNTER_CLEAR`` returns zero with OKAY. Fields not listed read as zero.
 
 .. list-table::
    :header-rows: 1
@@ -346,6 +346,8 @@ Note that a re-send already in flight when its tree is enabled again still leave
 Meeting rules
 -------------
 
+An access to a core register is carried out in one core cycle, which ends a fixed number of core cycles before its response becomes valid. The number is the same for reads and writes of every core register. A header is classified in one core cycle, a fixed number of core cycles after its beat 0 is taken, and its count among counters 0 to 5 and the state and tag of its slot change in that cycle. The rules below refer to these cycles.
+
 .. list-table::
    :header-rows: 1
 
@@ -353,6 +355,8 @@ Meeting rules
      - outcome
    * - a write to a tree's entry, and a header of that tree being decoded or classified (one core cycle before or in the cycle of classification)
      - the header is discarded as a bad header; the write takes effect
+   * - a write to a tree's entry that completes with SLVERR, and a header of that tree being decoded or classified
+     - the header is classified as if the write had not been made
    * - a counter clear and an increment of that counter in one core cycle
      - the clear wins: the counter reads zero and the event is not counted
    * - an AXI read and an AXI write that become ready in the same ``clk_axi`` cycle

@@ -156,7 +156,11 @@ Clocks
 
 ``clk`` and ``clk_axi`` arrive on their own pins from the switch's clock unit, which makes ``clk_axi`` by dividing ``clk`` by two. The constraints declare both clocks from one origin, aligned at time zero, and every path between them is timed as synchronous. Because the two pins are driven apart, chip integration must keep the skew between the ``clk`` and ``clk_axi`` pins within 20 ps, and the constraints add those 20 ps to the setup and hold uncertainty of every path between the two clocks.
 
-The ``clk`` tree is built from the west edge along the strip on upper layers. The SRAM clock pins join the register tree after it is built. The ``clk_axi`` tree is built to the insertion delay of the ``clk`` tree.
+The ``clk`` tree is built by the tree builder with BUFx12 buffers, its wires estimated on M5 and routed on M4 to M7. The builder gives the 168 clock gates a tree of their own and a small tree below each gate, and it balances these against the free tree of the ungated registers only coarsely. The registers behind one gate arrive within a few ps of each other, but in run p6 the gates' groups spread from 320 to 390 ps at SS, which made most of the 75 ps spread of the whole tree and a large share of the hold buffers. After the tree is built, each gate whose registers arrive early therefore gets BUFx4 buffers (about 24 ps each at SS) ahead of its clock input, and the free tree gets them at its root, until the mean of every group at SS is within half a buffer of the latest group's as built. The padding is set at SS, and groups whose clock path is mostly wire stay later at FF, where the wire's share of the delay is larger.
+
+Each SRAM's clock pins take a buffer of their own, placed beside the pins and driven in parallel with the nearest register leaf buffer of the free tree, so that the macro is clocked with the flops of its column. The macro needs 50 ps of setup and 50 ps of hold at its inputs and gives read data 218 ps after its clock (240 ps with the derate). With the clock balanced, the write and address inputs need about 15 to 25 ps of hold padding at FF, because a flop's clock-to-output and a short wire give 35 to 45 ps there, and the hold repair supplies it (377 buffers in run p6). An early offset of one tree level, about 30 ps at SS and 20 ps at FF, would remove most of that padding at the cost of the input setup, whose worst slack was 115 ps at SS in run p6, and it would add 30 ps to the read path. Both fit, and the balanced arrival is kept because it leaves the read path's margin whole and needs no second reference for the macro in the clock reports.
+
+The ``clk_axi`` tree is built to the insertion delay of the ``clk`` tree at SS, with a chain of BUFx4 buffers at its root.
 
 Clock gates are instantiated through ``rdu_clock_gate`` (the ICG cell, with its test enable on ``scan_en``) for the slot state, the tree table entries, the FIFO entries, and each column's pipeline registers when no beat is valid.
 
@@ -195,7 +199,7 @@ Each reset has its own synchronizer, and every other register resets synchronous
 Test
 ----
 
-Every flop except the reset synchronizers is a scan flop, swapped after floorplanning and stitched by location into 16 chains, which never cross between ``clk`` and ``clk_axi`` and never end on a synchronizer's first stage. The modes are ``func`` (``scan_en`` and ``test_mode`` low) and ``shift`` (both high, both clocks at 10 ns). The flow uses one set of constraints that leaves ``scan_en`` and ``test_mode`` free, so that shift paths get hold repair, and sign-off holds them by case analysis in each mode.
+Every flop except the reset synchronizers is a scan flop, swapped after floorplanning and stitched by location into 16 chains, which never cross between ``clk`` and ``clk_axi`` and never end on a synchronizer's first stage. The modes are ``func`` (``scan_en`` and ``test_mode`` low) and ``shift`` (both high, both clocks at 10 ns). The flow uses one set of constraints that leaves ``scan_en`` and ``test_mode`` free, so that shift paths get hold repair, and sign-off holds them by case analysis in each mode. In the flow ``scan_en`` is timed like any other input, in one core period from the mean ``clk_axi`` arrival, and its tree of over 11,000 loads is built by the design repair under the flow's fanout limit, so it needs no timing exception.
 
 Threshold voltage
 -----------------
@@ -236,3 +240,29 @@ The outline follows from the synthesized area of run p3.
      - 10,452.4
 
 At 52% the core needs 20,101 um2. A 5:1 die with a 1.08 um margin on each side, (5H - 2.16)(H - 2.16) = 20,101, gives H = 64.7 um. The core is rounded to 232 rows of 0.27 um, so the die is 324.00 x 64.80 um and the core 321.84 x 62.64 um (20,160 um2, 51.8% planned). The control band is 59.40 um wide and the eight columns 32.805 um each. The macros' south edges sit on row 52 (y = 15.12 um), the row boundary nearest the middle at which the macro pins lie on the M4 tracks, and each macro's x is moved west by whole sites until its pins lie on the M5 tracks.
+
+Repair margins
+~~~~~~~~~~~~~~
+
+The flow's repair works on estimated wires, and sign-off on the extracted layout. On the 100 worst endpoints of run p6, the routed slack fell below the estimate at global route by up to 29 ps in setup (the tree table paths of the decode) and by 3.5 to 13.1 ps in hold at FF (the SRAM write data, the scan inputs of the control). The repair therefore aims past the constraints by the largest gap seen, rounded up.
+
+.. list-table::
+   :header-rows: 1
+
+   * - setting
+     - value
+     - reason
+   * - setup margin, every stage
+     - 30 ps
+     - routed setup up to 29 ps below the estimate
+   * - hold margin, after the tree and at global route
+     - 15 ps
+     - routed hold up to 13.1 ps below the estimate at FF
+   * - slew and load margins of design repair
+     - 30% and 20%
+     - routed slew of long nets up to 50% over the estimate
+   * - fanout limit of design repair (flow only)
+     - 24
+     - the slew misses of run p6 sat on nets of 55 to 103 loads
+
+Sign-off holds the Liberty's limits and knows nothing of the flow's fanout limit. The hold repair repeats after the tree and at global route until a pass adds no cell, because one pass leaves endpoints that a further pass still mends.

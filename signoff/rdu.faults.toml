@@ -49,3 +49,16 @@ name = "credit_without_reset"
 patch = "tests/faults/credit_without_reset.patch"
 command = "make xcheck"
 says = "XCHECK FAIL"
+
+# own tests in the bench
+[[fault]]
+name = "unaligned_as_unmapped"
+patch = "tests/faults/unaligned_as_unmapped.patch"
+command = "make bench"
+says = "FAIL test=unaligned"
+
+[[fault]]
+name = "counter_clear_late"
+patch = "tests/faults/clear_late.patch"
+command = "make bench"
+says = "FAIL test=meeting"
