@@ -135,10 +135,12 @@ handoff: eco
 # sign-off and the project's own checks all run, and any failure fails the target
 SIGNOFF_OUT = build/signoff/rdu
 FINAL_ODB = $(ECO_RESULTS)/6_final.odb
+# --record writes runs/signoff.csv from this run, for a release run
+SIGNOFF_FLAGS ?=
 
 signoff: eco handoff
 	@status=0; \
-	signoff run signoff/rdu.toml --out $(SIGNOFF_OUT) > $(BUILD)/signoff.log 2>&1; \
+	signoff run signoff/rdu.toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) > $(BUILD)/signoff.log 2>&1; \
 	tail -n 1 $(BUILD)/signoff.log; \
 	tail -n 1 $(BUILD)/signoff.log | grep -q -E '^SIGNOFF (PASS|OPEN)' || status=1; \
 	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(ECO_RESULTS)/6_final.v || status=1; \
