@@ -7,6 +7,27 @@ set ::clock_tree_built 1
 read_sdc $::env(RDU_SDC)
 set_propagated_clock [all_clocks]
 
+# port nets named for their ports
+# the stitching moved each scan port onto a new net beside its buffer and left
+# the port's name on the net inside, so the written netlist drove the input
+# port from its own buffer (run p8). The two names are swapped here, which
+# changes no wire.
+set renamed 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  set name [$bterm getName]
+  if {$net eq "NULL" || [$net getName] eq $name} continue
+  set inner [$block findNet $name]
+  if {$inner eq "NULL"} continue
+  $inner rename "[string map {[ _ ] {}} $name]_inner"
+  $net rename $name
+  incr renamed
+}
+puts "eco: $renamed port nets take their ports' names"
+
+# the routed layout as loaded, because extraction drops the router's patch
+# wires from the database in memory
+write_db $out/7_eco_routed.odb
 
 # parasitics of the routed layout, one read per corner
 define_process_corner -ext_model_index 0 X
@@ -158,13 +179,11 @@ puts "eco: $changed cells new, resized or moved, $removed removed"
 if {$changed == 0 && $removed == 0} {
   # nothing to route: the routed layout stands as it is
   puts "eco: the routed layout meets the repair's targets, so nothing is routed again"
-  filler_placement $::env(FILL_CELLS)
-  global_connect
-  check_placement
-  write_db $out/6_1_fill.odb
+  file rename -force $out/7_eco_routed.odb $out/6_1_fill.odb
   file copy -force $::env(RESULTS_DIR)/6_final.sdc $out/6_1_fill.sdc
   exit
 }
+file delete $out/7_eco_routed.odb
 
 # the router does not route only the changed nets of a routed database: on
 # run p6 with one net changed it worked through every net at the pace and
@@ -201,13 +220,15 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
+# the final stage of the flow takes this as its filled database; it is
+# written ahead of the extraction, which drops the patch wires (run p8's
+# first ECO database failed sign-off's routing and DRC checks for it)
+write_db $out/6_1_fill.odb
+file copy -force $::env(RESULTS_DIR)/6_final.sdc $out/6_1_fill.sdc
+
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $out/7_eco_after.spef
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $out/7_eco_after.spef
 }
 eco_report "after the eco"
-
-# the final stage of the flow takes this as its filled database
-write_db $out/6_1_fill.odb
-file copy -force $::env(RESULTS_DIR)/6_final.sdc $out/6_1_fill.sdc
