@@ -76,8 +76,30 @@ Every run is at ``CHILDREN`` = 32 with 8 threads, timed at SS with the flow SDC 
      - 0
      - 0 after detailed route; sign-off DRC passes
      - 8,625 (design area 10,965 with macros, 54%)
-     - ``p6_grid_and_eco.rst``
+     - ``p6_grid_and_eco.rst``, ``p6_correlation.rst``
+   * - p7
+     - 0881026 (RTL), 5855613 (flow)
+     - global route, stopped
+     - +30.0 after the tree (flow estimate, margin 30)
+     - 0
+     - -25.5 after the tree, -5.3 at global route (flow estimate)
+     - 0
+     - not run
+     - 7,762 at placement (design area 10,009 with macros, 50%)
+     - ``p7_hold_passes.rst``
+   * - p8
+     - 0881026 (RTL), ebea9ed, ECO 9a261c3 (flow)
+     - GDS, ECO stage, hand-off views and sign-off (release 1.0)
+     - +18.5 (sign-off, SS)
+     - 0
+     - +5.6 at FF
+     - 0
+     - 0 after detailed route, 0 after the ECO stage's route; sign-off DRC, LVS and routing pass
+     - 9,728 (design area 11,975 with macros, 59.9%)
+     - ``p8_closure.rst``
 
 From p5 on, WNS, TNS and hold are sign-off's figures on the routed database, with parasitics extracted from the layout. Hold and DRC are not measured before the clock tree and routing. Detailed routing of p4 was stopped in its fifth pass with 5,492 violations, all of them at the SRAM pin edges, which run p5 cured by putting the pins on the routing tracks.
 
-``signoff.csv`` holds sign-off's main figures of run p6, written by ``signoff run signoff/rdu.toml --record``. Sign-off's record check compares later runs with it.
+``signoff.csv`` holds sign-off's main figures of run p8, written by ``make signoff SIGNOFF_FLAGS=--record``. Sign-off's record check compares later runs with it.
+
+The bench's own record is ``bench_weak_spots.rst``.
