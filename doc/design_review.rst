@@ -1,7 +1,7 @@
 Martos-RDU design review
 ========================
 
-The plan was reviewed from the requirements and the plan alone, by working concrete cases through it step by step and recomputing its budgets. A second review of the plan added three cases. Each finding below has its failing case, its severity, the fix now in the Martos-RDU design plan and the Martos-RDU interface specification, and the testbench run or flow run that covers it. Testbench runs are named by their ``+test`` argument.
+The plan was reviewed from the requirements and the plan alone, by working concrete cases through it step by step and recomputing its budgets. A second review of the plan added three cases, and a review of the scan and clock plan of release 1.1 added the C cases. Each finding below has its failing case, its severity, the fix now in the Martos-RDU design plan and the Martos-RDU interface specification, and the testbench run or flow run that covers it. Testbench runs are named by their ``+test`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -92,3 +92,63 @@ The plan was reviewed from the requirements and the plan alone, by working concr
      - serious
      - Chip integration keeps the pin skew within 20 ps, and the constraints add 20 ps to the setup and hold uncertainty between the two clocks in both directions.
      - sign-off timing of both modes, integration notes
+   * - C1
+     - With the ingress registers aimed 40 ps before the latest group at SS, they stand about 33 ps below the mean, and the 47 ps port skew window leaves 14 ps for the early groups' own spread, less than one padding step of 18 ps. A trial on run p8's tree put one early register 51 ps below the mean.
+     - serious
+     - The early groups aim 30 ps (SS) and 18 ps (FF) before the mean register arrival instead of before the latest group.
+     - sign-off clocks check (port skew at every corner), ``make clock-latency``
+   * - C2
+     - The plan gave the capture clock's derate as 23 ps against an input delay counted from the mean, without saying that this is the early derate on the reference register and the late derate on the capture register together, and quoted the offset against the latest group.
+     - minor
+     - The plan states both derates (10% of about 230 ps at FF) and counts the offset from the mean.
+     - sign-off hold at FF on the ``in_data`` paths
+   * - C3
+     - The 6 ps ``in_data`` hold margin comes from run p8, whose clock was estimated on M5, while the flow now estimates it on M6.
+     - minor
+     - Both the data's reference and the capture clock are register clock pins of the same estimate, so the change cancels apart from the few ps of group-to-group scatter, which the p8 gap already contains. The gap is measured again on the next routed run.
+     - ``make correlate`` on the next routed run
+   * - C4
+     - The fourth pipeline stage, clocked early, feeds the lane adders, whose lowest sum bits are one XOR from their inputs, so the SRAM write data and the sum register's low bits lose the offset in hold.
+     - minor
+     - The SRAMs are early groups too, so the write data keeps its relation to the macro's clock. The sum register's low bits get hold buffers where they need them.
+     - ``make hold-buffers`` (SRAM group)
+   * - C5
+     - The plan said an earlier SRAM clock would add to the read path. It shortens it, because the read data leaves earlier, and only the macro's input setup pays.
+     - minor
+     - The SRAMs are clocked early with the column pipeline, and the plan gives the input setup as the cost.
+     - sign-off setup at the SRAM inputs
+   * - C6
+     - A chain of LVT or SLVT buffers alone cannot meet ``clk`` at both corners, because the ``clk`` insertion falls less from SS to FF than either buffer's delay.
+     - minor
+     - The chain mixes SLVT and LVT BUFx4 and chooses both counts. A trial on run p8's tree left 4.2 ps at SS and 3.3 ps at FF against the aim.
+     - ``make clock-latency`` on the routed layout
+   * - C7
+     - The 20 ps pin skew between ``clk`` and ``clk_axi`` is the project's own budget, not a figure of the requirements.
+     - minor
+     - None in this plan. The budget was set with case S3 and is stated in the integration notes.
+     - integration notes
+   * - C8
+     - A 30% slew margin aims at 0.7 of the limit, and a routed slew up to 1.5 times the estimate can reach 1.05 of it.
+     - minor
+     - None. The 50% excess was seen on long nets that the fanout limit now splits, and sign-off found no slew miss in run p8.
+     - sign-off electrical check
+   * - C9
+     - The HB cells were to be freed for the hold repair, but HB1 and HB2 are no better than BUFx2 at equal load, and the cell list also bars the scan flops and clock gates, which other steps need.
+     - minor
+     - The HB cells are not used. In a trial on run p8's tree, lifting the bar just before the hold repair gave the same 4,287 hold buffers as without it and placed no HB cell.
+     - ``make hold-buffers``
+   * - C10
+     - On the free tree a 20 um strip spans several leaves, so a chain that walks a strip crosses between leaves many times, and a step between two leaves of one gate's tree pays their skew too.
+     - serious
+     - The chains are stitched again after the tree is built, by leaf inside each group.
+     - ``make hold-buffers`` (scan shift group), scan shift simulation
+   * - C11
+     - ``in_valid`` reaches the credit counter in two or three cells, so the rule for early registers could take the counter early and cost it 33 ps of its 54 ps of setup slack.
+     - minor
+     - A register behind ``out_ready`` is clocked at the mean even where it also meets the ingress rule.
+     - sign-off setup on the ``out_ready`` paths
+   * - C12
+     - The plan said the balance chooses the counts that leave the smaller residue. It chooses the counts that make the larger weighted residue smallest.
+     - minor
+     - Wording corrected.
+     - none needed

@@ -156,11 +156,24 @@ Clocks
 
 ``clk`` and ``clk_axi`` arrive on their own pins from the switch's clock unit, which makes ``clk_axi`` by dividing ``clk`` by two. The constraints declare both clocks from one origin, aligned at time zero, and every path between them is timed as synchronous. Because the two pins are driven apart, chip integration must keep the skew between the ``clk`` and ``clk_axi`` pins within 20 ps, and the constraints add those 20 ps to the setup and hold uncertainty of every path between the two clocks.
 
-The ``clk`` tree is built by the tree builder with BUFx12 buffers, its wires estimated on M5 and routed on M4 to M7. The builder gives the 168 clock gates a tree of their own and a small tree below each gate, and it balances these against the free tree of the ungated registers only coarsely. The registers behind one gate arrive within a few ps of each other, but in run p6 the gates' groups spread from 320 to 390 ps at SS, which made most of the 75 ps spread of the whole tree and a large share of the hold buffers. After the tree is built, each gate whose registers arrive early therefore gets BUFx4 buffers (about 24 ps each at SS) ahead of its clock input, and the free tree gets them at its root, until the mean of every group at SS is within half a buffer of the latest group's as built. The padding is set at SS, and groups whose clock path is mostly wire stay later at FF, where the wire's share of the delay is larger.
+The ``clk`` tree is built by the tree builder with BUFx12 buffers and routed on M4 to M7. Its wires are estimated with the resistance and capacitance of M6. On the placement of run p8 that estimate put the mean register arrival 9.9 ps after the extracted one at SS and 3.1 ps before it at FF, where M5's figures gave 24.3 and 13.0 ps after it, and in both cases the error varied by about 4 ps from one clock group to another. The builder gives the 168 clock gates a tree of their own and a small tree below each gate, and it clusters the ungated registers onto leaf buffers. It balances these only coarsely: in run p8 the gates' groups spread over 25 ps at SS and the leaves of the free tree over 38 ps.
 
-Each SRAM's clock pins take a buffer of their own, placed beside the pins and driven in parallel with the nearest register leaf buffer of the free tree, so that the macro is clocked with the flops of its column. The macro needs 50 ps of setup and 50 ps of hold at its inputs and gives read data 218 ps after its clock (240 ps with the derate). With the clock balanced, the write and address inputs need about 15 to 25 ps of hold padding at FF, because a flop's clock-to-output and a short wire give 35 to 45 ps there, and the hold repair supplies it (377 buffers in run p6). An early offset of one tree level, about 30 ps at SS and 20 ps at FF, would remove most of that padding at the cost of the input setup, whose worst slack was 115 ps at SS in run p6, and it would add 30 ps to the read path. Both fit, and the balanced arrival is kept because it leaves the read path's margin whole and needs no second reference for the macro in the clock reports.
+After the tree is built, every clock gate, every leaf buffer of the free tree and every SRAM clock buffer forms a group, and each group gets delay buffers ahead of its clock input until it is as near its target at SS and at FF as whole buffers allow. The buffers are BUFx4 and BUFx2, about 23 and 18 ps at SS and 13.5 and 10 ps at FF. For each group the flow chooses the counts that make the larger of the two residues smallest, with the FF residue weighted by 35/25, the ratio of the spread aims at the two corners. It then measures the buffers' delays from what they gave and repeats. The target of a balanced group is the latest balanced group at each corner. Because a buffer's delay falls more from SS to FF than a wire's, a group with much padding would come out early at FF if it were padded for SS alone, so the choice at both corners is what keeps the groups together at FF. The spread aims, 35 ps at SS and 25 ps at FF, apply to the balanced registers. The early groups below are reported apart.
 
-The ``clk_axi`` tree is built to the insertion delay of the ``clk`` tree at SS, with a chain of BUFx4 buffers at its root.
+Each SRAM's clock pins take a buffer of their own, placed beside the pins just outside the halo. Its input joins the net of the nearest buffer input of the register tree, at whatever level, so that no leaf carries the macro. Where no such input lies within 15 um, the nearest clock input of the tree that feeds the clock gates is taken, a gate's or a buffer's, which is about 130 ps earlier, and the padding beside the macro makes up the difference. In run p8 column 7's macro was clocked from a leaf 40 um away. The SRAMs are early groups, with the column pipeline that feeds them (see below). The macro needs 50 ps of setup and 50 ps of hold at its inputs and gives read data 218 ps after its clock (240 ps with the derate). The write data comes from the lane adders, whose lowest sum bits are one XOR from the fourth pipeline stage, so a macro clocked later than that stage would need hold padding on those bits. An earlier macro clock also sends the read data earlier into a read path of about 680 ps, and only the macro's input setup pays for it, from the issue stage's address and the column control, whose worst slack was 115 ps at SS in run p6.
+
+The ``clk_axi`` tree is short and mostly cells, so it gets a chain of buffers at its root, counted to leave the smaller weighted residue at SS and at FF against the mean of ``clk``. Much of the ``clk`` insertion is wire, so it falls from SS to FF by less than an LVT buffer's delay, and an LVT chain level with ``clk`` at SS comes out about 20 ps early at FF. The chain therefore mixes SLVT BUFx4, whose delay falls less from SS to FF, with LVT BUFx4, and the two counts are chosen to meet both corners. It aims 10 ps before the estimated ``clk`` mean at SS and 3 ps after it at FF, which are the errors of the M6 estimate above, because the chain itself is estimated well. In run p8, balanced at SS alone on the M5 estimate, ``clk_axi`` arrived 22 ps after ``clk`` at SS once routed.
+
+Port registers
+~~~~~~~~~~~~~~
+
+The ingress inputs and ``out_ready`` have a minimum input delay of zero from the mean register arrival. At FF the port's data takes the early derate on the clock of the register that carries the mean, and the capture register takes the late derate on its own, with no common clock path to take either back, so at an insertion delay of about 230 ps the capture clock stands about 23 ps (10%) after the data's reference. With 8 ps of hold uncertainty, the register's hold time and the repair margin, each such path needed about 50 ps of delay at FF in run p8, where the port buffer and the wire give about 15 ps, and the hold repair added 2,863 buffers behind the ingress ports.
+
+The ingress registers are therefore clocked early by design, 30 ps before the mean register arrival at SS and 18 ps before it at FF. They are the registers of the four column pipeline gates (``u_gate_c1`` to ``u_gate_c4`` in each column), and the registers of the free tree whose data input is at most three cells from an ingress port (the decode's port registers), which the balance moves onto leaf buffers of their own beside their old leaves. The four pipeline stages go early together because each copies the stage before it with no logic between, so a first stage earlier than the second would only move the hold padding from the port to the next stage. An early group can only be padded less than the others, so one whose tree is already late stays where it is.
+
+An earlier capture clock takes its offset from the setup room of the input path. The ingress budget leaves 537 ps inside the block to the port register. The path from the pin to a ``data_c1`` register is a port buffer and a wire, and it had 247 ps of setup slack at SS in run p8, with the hold buffers that the early clock removes still on it. The decode's port registers are as short. The registers behind ``out_ready`` (the FIFO read pointer and count, and the credit counter) are reached through the pop and credit logic, and the credit counter had only 54 ps of setup slack at SS in run p8 against the 443 ps left by the ``out_ready`` budget. They have no hold padding to gain, so they are clocked at the mean register arrival instead, on leaves of their own aimed at the mean at both corners. A register that meets both rules is clocked at the mean.
+
+Sign-off holds every register on a port path within 5% of the period (47 ps) of the mean arrival at each corner. The offset counts from the mean, so the early groups' own spread of about one padding step (18 ps at SS) leaves them within about 40 ps of it.
 
 Clock gates are instantiated through ``rdu_clock_gate`` (the ICG cell, with its test enable on ``scan_en``) for the slot state, the tree table entries, the FIFO entries, and each column's pipeline registers when no beat is valid.
 
@@ -199,47 +212,11 @@ Each reset has its own synchronizer, and every other register resets synchronous
 Test
 ----
 
-Every flop except the reset synchronizers is a scan flop, swapped after floorplanning and stitched by location into 16 chains, which never cross between ``clk`` and ``clk_axi`` and never end on a synchronizer's first stage. The modes are ``func`` (``scan_en`` and ``test_mode`` low) and ``shift`` (both high, both clocks at 10 ns). The flow uses one set of constraints that leaves ``scan_en`` and ``test_mode`` free, so that shift paths get hold repair, and sign-off holds them by case analysis in each mode. In the flow ``scan_en`` is timed like any other input, in one core period from the mean ``clk_axi`` arrival, and its tree of over 11,000 loads is built by the design repair under the flow's fanout limit, so it needs no timing exception.
+Every flop except the reset synchronizers is a scan flop, swapped after floorplanning and stitched after global placement into 16 chains, which never cross between ``clk`` and ``clk_axi`` and never end on a synchronizer's first stage. ``clk`` has 15 chains of equal length and ``clk_axi``, with about 100 flops, has one. The modes are ``func`` (``scan_en`` and ``test_mode`` low) and ``shift`` (both high, both clocks at 10 ns). The flow uses one set of constraints that leaves ``scan_en`` and ``test_mode`` free, so that shift paths get hold repair, and sign-off holds them by case analysis in each mode. In the flow ``scan_en`` is timed like any other input, in one core period from the mean ``clk_axi`` arrival, and its tree of over 11,000 loads is built by the design repair under the flow's fanout limit, so it needs no timing exception.
 
-Threshold voltage
------------------
+A shift step is a direct path from one flop's output to the next flop's scan input, and at FF the SDFHx1 gives about 30 ps from clock to output against a scan input hold of a few ps. A step between two flops of one clock group sees only that group's few ps of skew and the derate below their common leaf, and it meets the 8 ps of hold uncertainty and the 15 ps margin with no buffer. A step between two groups also sees the difference of their arrivals and the derate over the branches below their common point, which was what the 15,232 scan-shift hold buffers of run p8 absorbed, because its chains ran through the flops of one clock in one serpentine by location. The chains therefore run through whole clock groups: the flops behind one gate, and, on the free tree, the flops of one 20 um strip of the block, which the tree builder clusters onto the same or neighbouring leaves. Inside a group the chain follows a serpentine by location, the groups are joined from west to east, each walked from its end nearer the last flop, and the groups clocked early by design come last, so that no step leaves an early group for a later one. A chain is cut from this order at equal lengths, so it may end inside a group.
 
-LVT is the base flavor for logic, flops and clock buffers. SLVT is used only where setup needs it, at most 32% of the cells, counted by the project's own script.
-
-Implementation figures
-----------------------
-
-The figures below come from the runs named with them, and the run records are in ``runs/``.
-
-Size and CHILDREN
-~~~~~~~~~~~~~~~~~
-
-``CHILDREN`` stays at 32. The sustained workload of the requirements has 32 children, which is the smallest width that serves it, and at 32 the placed design holds 46,126 standard cells and 3,212 taps and end caps (run p3), 49,338 in all, which is nearest the planned 50,000 of the widths from 32 up. Synthesis gives 44,953 cells with 11,691 flops and 168 clock gates.
-
-Outline
-~~~~~~~
-
-The outline follows from the synthesized area of run p3.
-
-.. list-table::
-   :header-rows: 1
-
-   * - item
-     - area (um2)
-   * - synthesized standard cells (8,637.3 less 8 macros of 280.9)
-     - 6,390.1
-   * - scan flops in place of plain ones (11,691 x 0.0729)
-     - 852.3
-   * - clock tree, hold and setup repair (12%)
-     - 869.1
-   * - taps and end caps (3,212 x 0.0292)
-     - 93.7
-   * - macros
-     - 2,247.2
-   * - total
-     - 10,452.4
-
-At 52% the core needs 20,101 um2. A 5:1 die with a 1.08 um margin on each side, (5H - 2.16)(H - 2.16) = 20,101, gives H = 64.7 um. The core is rounded to 232 rows of 0.27 um, so the die is 324.00 x 64.80 um and the core 321.84 x 62.64 um (20,160 um2, 51.8% planned). The control band is 59.40 um wide and the eight columns 32.805 um each. The macros' south edges sit on row 52 (y = 15.12 um), the row boundary nearest the middle at which the macro pins lie on the M4 tracks, and each macro's x is moved west by whole sites until its pins lie on the M5 tracks.
+Between two balanced groups a step sees at most the groups' spread, and no lockup latch is used. A latch would give the step half a shift period of hold, but its clock pin would have to join the launching group's tree after the tree is built, and with about 190 joins in all the hold repair at the joins costs fewer cells than the latches would. The joins' hold buffers are counted with the scan shift group by ``make hold-buffers``.
 
 Repair margins
 ~~~~~~~~~~~~~~
@@ -257,7 +234,10 @@ The flow's repair works on estimated wires, and sign-off on the extracted layout
      - routed setup up to 29 ps below the estimate
    * - hold margin, after the tree and at global route
      - 15 ps
-     - routed hold up to 13.1 ps below the estimate at FF
+     - routed hold up to 13.1 ps below the estimate at FF in run p6, and up to 13.3 ps on the scan inputs and 14.4 ps on the SRAM inputs in run p8
+   * - hold margin of the ``in_data`` paths
+     - 6 ps
+     - routed hold of the 512 ``data_c1`` inputs at most 5.3 ps below the estimate at FF in run p8
    * - slew and load margins of design repair
      - 30% and 20%
      - routed slew of long nets up to 50% over the estimate
@@ -265,4 +245,6 @@ The flow's repair works on estimated wires, and sign-off on the extracted layout
      - 24
      - the slew misses of run p6 sat on nets of 55 to 103 loads
 
-Sign-off holds the Liberty's limits and knows nothing of the flow's fanout limit. The hold repair repeats after the tree and at global route until a pass adds no cell, because one pass leaves endpoints that a further pass still mends.
+Sign-off holds the Liberty's limits and knows nothing of the flow's fanout limit. The gaps of run p8 were taken over every endpoint of each class whose routed hold slack at FF was under 60 ps. The ``in_data`` margin is applied by a second phase of the repair. The first phase repairs every other path at 15 ps while a hold false path from ``in_data``, which only the repair's session sees, keeps those paths out, and the second phase takes the false path off and repairs at 6 ps. Each phase repeats after the tree and at global route until a pass adds no cell, because one pass leaves endpoints that a further pass still mends.
+
+The library's HB delay cells (HB1xp67 to HB4xp67) are not used. The platform's cell list bars them with every fractional-drive cell (the pattern ``*xp*``), for congestion and pin access, and at an equal load HB1 and HB2 are no slower than BUFx2. In a trial on run p8's tree, lifting the bar just before the hold repair gave the same number of hold buffers and placed no HB cell.

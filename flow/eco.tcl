@@ -8,22 +8,15 @@ read_sdc $::env(RDU_SDC)
 set_propagated_clock [all_clocks]
 
 # port nets named for their ports
-# the stitching moved each scan port onto a new net beside its buffer and left
-# the port's name on the net inside, so the written netlist drove the input
-# port from its own buffer (run p8). The two names are swapped here, which
-# changes no wire.
-set renamed 0
+# the netlist writer drives a port from the net of the port's name, so a net
+# of that name away from its port (run p8, before the stitching named the scan
+# ports' nets) would misconnect the written netlist
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
-  set name [$bterm getName]
-  if {$net eq "NULL" || [$net getName] eq $name} continue
-  set inner [$block findNet $name]
-  if {$inner eq "NULL"} continue
-  $inner rename "[string map {[ _ ] {}} $name]_inner"
-  $net rename $name
-  incr renamed
+  if {$net ne "NULL" && [$net getName] ne [$bterm getName] && [$block findNet [$bterm getName]] ne "NULL"} {
+    error "eco: port [$bterm getName] is on net [$net getName], and a net of its name lies inside"
+  }
 }
-puts "eco: $renamed port nets take their ports' names"
 
 # the routed layout as loaded, because extraction drops the router's patch
 # wires from the database in memory

@@ -1,6 +1,3 @@
-# clock wires are estimated on the layer that carries the trunk
-set_wire_rc -clock -layer M5
-
 # the tree builder would give the srams a macro tree of their own, clocked
 # well before the flops, so their clock pins come off now and join the
 # register tree in the post-tree hook

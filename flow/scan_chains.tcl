@@ -192,18 +192,52 @@ for {set given [dict size $shares]} {$given < $chain_count} {incr given} {
   dict incr shares $best
 }
 
-# serpentine order through columns, cut into chains of equal length
-set chains {}
-set chain_clocks {}
-foreach clock [lsort [dict keys $domains]] {
-  set flops [dict get $domains $clock]
+# clock group of a scan flop and its leaf
+# the group is the gate above the flop, or on the free tree its leaf buffer
+# once the tree is built and a 20 um strip before, since the tree builder
+# clusters the free tree's leaves by location
+set ::scan_strip_width [ord::microns_to_dbu 20.0]
+proc scan_group {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  set leaf ""
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver [$pin getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      return [list [list gate [$driver getName] [port_early_gate [$driver getName]]] $leaf]
+    }
+    if {![scan_is_buffer $driver]} {
+      break
+    }
+    if {$leaf eq ""} {
+      set leaf [$driver getName]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  set early [expr {[port_register $inst] || [dict exists $::scan_ready [$inst getName]]}]
+  if {$leaf ne ""} {
+    return [list [list free $leaf $early] $leaf]
+  }
+  lassign [$inst getLocation] x y
+  return [list [list free [expr {$x / $::scan_strip_width}] $early] ""]
+}
+
+source $::env(RDU_FLOW)/port_registers.tcl
+
+# serpentine through one group's flops, in columns 1.4 mean flop spacings wide
+proc scan_serpentine {flops} {
   set xs [lmap flop $flops { lindex $flop 0 }]
   set ys [lmap flop $flops { lindex $flop 1 }]
   set width [expr {max(1, [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs])}]
   set height [expr {max(1, [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
   set left [tcl::mathfunc::min {*}$xs]
-
-  # columns 1.4 mean flop spacings wide
   set column_width [expr {max(1, int(sqrt(2.0 * $width * $height / [llength $flops])))}]
   set keyed {}
   foreach flop $flops {
@@ -212,7 +246,63 @@ foreach clock [lsort [dict keys $domains]] {
     set height_key [expr {$column % 2 ? -$y : $y}]
     lappend keyed [list $column $height_key $x $inst]
   }
-  set order [lmap flop [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $keyed]]] { lindex $flop 3 }]
+  return [lmap flop [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $keyed]]] { lindex $flop 3 }]
+}
+
+# chains through whole clock groups, cut into chains of equal length
+# a shift step inside one leaf sees only the leaf's few ps of skew, while a
+# step between leaves sees the difference of their arrivals and the on-chip
+# variation of the branches below their common point, more so between groups
+# than inside one gate's tree. So each leaf's flops stay together, and each
+# group's leaves. The groups are joined west to east, the leaves of a group
+# likewise, each walked from whichever end lies nearer the last flop, and the
+# groups clocked early by design come last, so that no step leaves an early
+# group for a later one.
+proc scan_centre {flops} {
+  return [expr {[tcl::mathop::+ {*}[lmap flop $flops { lindex $flop 0 }]] / [llength $flops]}]
+}
+proc scan_append {order walk} {
+  if {[llength $order] > 0} {
+    lassign [[lindex $order end] getLocation] last_x last_y
+    lassign [[lindex $walk 0] getLocation] first_x first_y
+    lassign [[lindex $walk end] getLocation] end_x end_y
+    if {abs($end_x - $last_x) + abs($end_y - $last_y) < abs($first_x - $last_x) + abs($first_y - $last_y)} {
+      set walk [lreverse $walk]
+    }
+  }
+  return [concat $order $walk]
+}
+set ::scan_ready [port_ready_registers]
+set chains {}
+set chain_clocks {}
+set group_count 0
+set leaf_count 0
+foreach clock [lsort [dict keys $domains]] {
+  set groups [dict create]
+  foreach flop [dict get $domains $clock] {
+    lassign [scan_group [lindex $flop 2]] group leaf
+    dict lappend groups $group [list $leaf $flop]
+  }
+  set keyed {}
+  dict for {group members} $groups {
+    lappend keyed [list [lindex $group 2] [scan_centre [lmap member $members { lindex $member 1 }]] $group]
+  }
+  set order {}
+  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    set leaves [dict create]
+    foreach member [dict get $groups [lindex $entry 2]] {
+      dict lappend leaves [lindex $member 0] [lindex $member 1]
+    }
+    set keyed_leaves {}
+    dict for {leaf flops} $leaves {
+      lappend keyed_leaves [list [scan_centre $flops] $leaf]
+    }
+    foreach leaf_entry [lsort -integer -index 0 $keyed_leaves] {
+      set order [scan_append $order [scan_serpentine [dict get $leaves [lindex $leaf_entry 1]]]]
+      incr leaf_count
+    }
+    incr group_count
+  }
 
   set share [dict get $shares $clock]
   set base [expr {[llength $order] / $share}]
@@ -225,6 +315,7 @@ foreach clock [lsort [dict keys $domains]] {
     incr start $length
   }
 }
+puts "scan: $group_count clock groups on $leaf_count leaves"
 
 # stitch
 for {set chain 0} {$chain < $chain_count} {incr chain} {
@@ -254,7 +345,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       error "scan: scan_out\[$chain\] has no driver"
     }
     set master [[$driver getMaster] getName]
-    if {[string match TIELO* $master]} {
+    if {[string match TIELO* $master] || [string match SDF* $master]} {
       break
     }
     if {![scan_is_buffer $driver]} {
@@ -282,7 +373,15 @@ proc scan_port_buffer {block bterm} {
   }
   set name [string map {[ _ ] {}} [$bterm getName]]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "${name}_port_buffer"]
-  set port_net [odb::dbNet_create $block "${name}_port"]
+
+  # the net at the pin keeps the port's name, as the netlist writer expects
+  if {[$net getName] eq [$bterm getName]} {
+    $net rename "${name}_inner"
+  }
+  set port_net [odb::dbNet_create $block [$bterm getName]]
+  if {$port_net eq "NULL"} {
+    error "scan: a net named [$bterm getName] already exists away from its port"
+  }
   $bterm disconnect
   $bterm connect $port_net
   if {[$bterm getIoType] eq "INPUT"} {

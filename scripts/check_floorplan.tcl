@@ -83,8 +83,39 @@ puts [format "core %.2f x %.2f um, cells %.0f um2, taps %.0f um2, macros %.0f um
   [um [$core dx]] [um [$core dy]] [expr {[dict get $figures cells] / $dbu2}] \
   [expr {[dict get $figures taps] / $dbu2}] [expr {[dict get $figures macros] / $dbu2}]]
 set utilization [dict get $figures utilization]
-report utilization [expr {$utilization >= 45.0 && $utilization <= 60.0}] \
-  [format "%.1f%% (%s), planned 52%%, allowed 45 to 60%%" $utilization $stage]
+
+# the stage from the database: routed signal wires, or the tree's buffers
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] == "POWER" || [$net getSigType] == "GROUND" || [$net isSpecial]} { continue }
+  if {[$net getWire] != "NULL"} {
+    set routed 1
+    break
+  }
+}
+set tree 0
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_* [$inst getName]]} {
+    set tree 1
+    break
+  }
+}
+
+# the tree, the hold repair and routing may add at most two points
+if {$routed || $tree} {
+  set built [expr {$routed ? "after routing" : "after the clock tree"}]
+  report utilization [expr {$utilization <= 54.0}] \
+    [format "%.1f%% %s, planned 52%% at placement, allowed at most 54%%" $utilization $built]
+} elseif {[dict get $figures unplaced] == 0} {
+  # the outline was fixed at rtl freeze from the synthesized area at 52%, and
+  # sizing and buffering during placement move the placed figure by a few
+  # points (49.6% in run p8), so it may lie 3 points either side
+  report utilization [expr {$utilization >= 49.0 && $utilization <= 55.0}] \
+    [format "%.1f%% at placement, planned 52%%, allowed 49 to 55%%" $utilization]
+} else {
+  report utilization [expr {$utilization >= 45.0 && $utilization <= 60.0}] \
+    [format "%.1f%% (%s), planned 52%%, allowed 45 to 60%%" $utilization $stage]
+}
 
 # the floorplan figure is reported beside the placed one and not judged
 set floorplan_file $::env(CHECK_FLOORPLAN_STAGE_ODB)

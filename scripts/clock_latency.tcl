@@ -10,7 +10,10 @@
 # behind a clock gate (NAME is the gate's module path without its indices) and
 # PLACE/free for registers on the ungated tree, PLACE being columnN or control
 # from the first part of the instance name; "registers" counts every register,
-# "srams" every SRAM clock pin and "all" both.
+# "srams" every SRAM clock pin and "all" both. The lines balance-CLASS give the
+# means of the clock balance's own groups (each gate, each leaf of the free
+# tree), one value a group, for the balanced, early and mean classes, so their
+# min and max are the spread of the group means.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
@@ -64,12 +67,34 @@ proc latency_group {inst} {
       set gate [$driver getName]
       break
     }
+    if {![info exists leaf]} {
+      set leaf [$driver getName]
+    }
     set input [$driver findITerm A]
     if {$input eq "NULL"} {
       break
     }
     set net [$input getNet]
   }
+  # the balance's own group: the gate, or the leaf buffer of the free tree
+  if {[info exists gate]} {
+    set class balanced
+    foreach pattern $::env(RDU_EARLY_GATES) {
+      if {[string match $pattern $gate]} {
+        set class early
+      }
+    }
+    set ::latency_balance($inst) [list $class "gate $gate"]
+  } elseif {[info exists leaf]} {
+    set class balanced
+    if {[string match clk_port_leaf_* $leaf]} {
+      set class early
+    } elseif {[string match clk_ready_leaf_* $leaf]} {
+      set class mean
+    }
+    set ::latency_balance($inst) [list $class "leaf $leaf"]
+  }
+
   if {[info exists gate]} {
     # the gate's module path without its indices
     regsub -all {\\?\[[0-9]+\\?\]} $gate {} gate
@@ -117,6 +142,28 @@ foreach clock {clk clk_axi} {
       dict lappend groups "$corner srams" $time
     }
   }
+  # means of the balance's groups: the spread of the means, by class
+  set balance [dict create]
+  dict for {pin corners} $pins {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {![info exists ::latency_balance($inst)]} continue
+    lassign $::latency_balance($inst) class key
+    dict for {corner time} $corners {
+      dict lappend balance [list $corner $class] $key $time
+    }
+  }
+  dict for {class_key values} $balance {
+    lassign $class_key corner class
+    set sums [dict create]
+    set counts [dict create]
+    foreach {key time} $values {
+      dict set sums $key [expr {([dict exists $sums $key] ? [dict get $sums $key] : 0.0) + $time}]
+      dict incr counts $key
+    }
+    set means [dict values [dict map {key sum} $sums { expr {$sum / [dict get $counts $key]} }]]
+    dict lappend groups "$corner balance-$class" {*}$means
+  }
+
   foreach key [lsort [dict keys $groups]] {
     lassign $key corner group
     set times [dict get $groups $key]
