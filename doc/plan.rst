@@ -212,11 +212,13 @@ Each reset has its own synchronizer, and every other register resets synchronous
 Test
 ----
 
-Every flop except the reset synchronizers is a scan flop, swapped after floorplanning and stitched after global placement into 16 chains, which never cross between ``clk`` and ``clk_axi`` and never end on a synchronizer's first stage. ``clk`` has 15 chains of equal length and ``clk_axi``, with about 100 flops, has one. The modes are ``func`` (``scan_en`` and ``test_mode`` low) and ``shift`` (both high, both clocks at 10 ns). The flow uses one set of constraints that leaves ``scan_en`` and ``test_mode`` free, so that shift paths get hold repair, and sign-off holds them by case analysis in each mode. In the flow ``scan_en`` is timed like any other input, in one core period from the mean ``clk_axi`` arrival, and its tree of over 11,000 loads is built by the design repair under the flow's fanout limit, so it needs no timing exception.
+Every flop except the reset synchronizers is a scan flop, swapped after floorplanning and stitched into 16 chains, which never cross between ``clk`` and ``clk_axi`` and never end on a synchronizer's first stage. ``clk`` has 15 chains of equal length and ``clk_axi``, with about 100 flops, has one. The modes are ``func`` (``scan_en`` and ``test_mode`` low) and ``shift`` (both high, both clocks at 10 ns). The flow uses one set of constraints that leaves ``scan_en`` and ``test_mode`` free, so that shift paths get hold repair, and sign-off holds them by case analysis in each mode. In the flow ``scan_en`` is timed like any other input, in one core period from the mean ``clk_axi`` arrival, and its tree of over 11,000 loads is built by the design repair under the flow's fanout limit, so it needs no timing exception.
 
-A shift step is a direct path from one flop's output to the next flop's scan input, and at FF the SDFHx1 gives about 30 ps from clock to output against a scan input hold of a few ps. A step between two flops of one clock group sees only that group's few ps of skew and the derate below their common leaf, and it meets the 8 ps of hold uncertainty and the 15 ps margin with no buffer. A step between two groups also sees the difference of their arrivals and the derate over the branches below their common point, which was what the 15,232 scan-shift hold buffers of run p8 absorbed, because its chains ran through the flops of one clock in one serpentine by location. The chains therefore run through whole clock groups: the flops behind one gate, and, on the free tree, the flops of one 20 um strip of the block, which the tree builder clusters onto the same or neighbouring leaves. Inside a group the chain follows a serpentine by location, the groups are joined from west to east, each walked from its end nearer the last flop, and the groups clocked early by design come last, so that no step leaves an early group for a later one. A chain is cut from this order at equal lengths, so it may end inside a group.
+A shift step is a direct path from one flop's output to the next flop's scan input, and at FF the SDFHx1 gives about 30 ps from clock to output against a scan input hold of a few ps. A step between two flops on one leaf of the tree sees only that leaf's few ps of skew and the derate on the leaf's own net, and it meets the 8 ps of hold uncertainty and the 15 ps margin with no buffer. A step between two leaves also sees the difference of their arrivals and the derate over the branches below their common point, more so between two clock groups than between two leaves of one gate's tree. Those steps took the 15,232 scan-shift hold buffers of run p8, whose chains ran through the flops of one clock in one serpentine by location.
 
-Between two balanced groups a step sees at most the groups' spread, and no lockup latch is used. A latch would give the step half a shift period of hold, but its clock pin would have to join the launching group's tree after the tree is built, and with about 190 joins in all the hold repair at the joins costs fewer cells than the latches would. The joins' hold buffers are counted with the scan shift group by ``make hold-buffers``.
+The chains therefore run through whole clock groups, and inside a group through whole leaves. A group is the set of flops behind one gate, or on the free tree one leaf. The chains are stitched twice. After global placement, when no tree exists, the free tree's flops are grouped by 20 um strips of the block, which the tree builder later clusters onto the same or neighbouring leaves, and a gate's flops form one leaf. After the tree is built and balanced, and before any repair, the chains are stitched again from the leaves themselves. Inside a leaf the chain follows a serpentine by location. The groups are joined from west to east, the leaves of a group likewise, each walked from its end nearer the last flop, and the early groups come last, so that no step leaves an early group for a later one. A chain is cut from this order at equal lengths, so it may end inside a group. In a trial on run p8's tree, stitching by group alone took the scan-shift hold buffers after the tree from 14,799 to 2,002, and 1,498 of the 2,054 left with the balance were on steps between two leaves of one gate, which the second stitching removes.
+
+No lockup latch is used. Every step goes from a leaf to one at most a group spread later, or to an earlier one, and a latch's clock pin would have to join the launching leaf's tree after the tree is built. The hold buffers that the remaining joins need are counted with the scan shift group by ``make hold-buffers``.
 
 Repair margins
 ~~~~~~~~~~~~~~
@@ -247,4 +249,4 @@ The flow's repair works on estimated wires, and sign-off on the extracted layout
 
 Sign-off holds the Liberty's limits and knows nothing of the flow's fanout limit. The gaps of run p8 were taken over every endpoint of each class whose routed hold slack at FF was under 60 ps. The ``in_data`` margin is applied by a second phase of the repair. The first phase repairs every other path at 15 ps while a hold false path from ``in_data``, which only the repair's session sees, keeps those paths out, and the second phase takes the false path off and repairs at 6 ps. Each phase repeats after the tree and at global route until a pass adds no cell, because one pass leaves endpoints that a further pass still mends.
 
-The library's HB delay cells (HB1xp67 to HB4xp67) are not used. The platform's cell list bars them with every fractional-drive cell (the pattern ``*xp*``), for congestion and pin access, and at an equal load HB1 and HB2 are no slower than BUFx2. In a trial on run p8's tree, lifting the bar just before the hold repair gave the same number of hold buffers and placed no HB cell.
+The library's HB delay cells (HB1xp67 to HB4xp67) are not used. The platform's cell list bars them with every fractional-drive cell (the pattern ``*xp*``), which its first version gave as the pin access of cells below strength one and its present configuration as congestion. At an equal load of 2.9 fF at FF, HB1 gives 15.1 ps and HB2 21.2 ps against 17.7 ps for BUFx2, so only HB3 and HB4 would save cells. In a trial on run p8's tree, lifting the bar just before the hold repair gave the same number of hold buffers and placed no HB cell.

@@ -23,10 +23,6 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export LAYER_PARASITICS_FILE = $(RDU_FLOW)/rc.tcl
 
-# gates of the column pipeline, clocked early by design: their first stage
-# captures in_data, and the stages behind it copy it with no logic between
-export RDU_EARLY_GATES = *u_gate_c1 *u_gate_c2 *u_gate_c3 *u_gate_c4
-
 # layers
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

@@ -10,3 +10,8 @@ export POST_DETAIL_PLACE_TCL = $(RDU_FLOW)/post_detail_place.tcl
 export PRE_RESIZE_TCL = $(RDU_FLOW)/drive_limits.tcl
 export SLEW_MARGIN = 30
 export CAP_MARGIN = 20
+
+# gates of the column pipeline, clocked early by design: their first stage
+# captures in_data, and the stages behind it copy it with no logic between.
+# The chains are ordered by them here, and the clock tree stage balances them.
+export RDU_EARLY_GATES = *.u_gate_c1.* *.u_gate_c2.* *.u_gate_c3.* *.u_gate_c4.*

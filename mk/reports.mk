@@ -23,7 +23,7 @@ clock-latency:
 		LATENCY_SPEF_FAST=$(abspath $(REPORTS_SPEF))/FF.spef LATENCY_OUT=$(abspath $(REPORTS_DIR))/clock_latency.txt \
 		RUN_SCRIPT=$(ROOT)/scripts/clock_latency.tcl RUN_LOG_NAME_STEM=clock_latency > $(REPORTS_WORK)/clock_latency.log 2>&1 || \
 		{ echo "clock-latency: failed, see $(REPORTS_WORK)/clock_latency.log"; exit 1; }
-	@grep -E ' (registers|srams|all) ' $(REPORTS_DIR)/clock_latency.txt
+	@grep -E ' (registers|registers-[a-z]*|balance-[a-z]*|srams|all) ' $(REPORTS_DIR)/clock_latency.txt
 
 hold-buffers:
 	@HOLD_ODB=$(REPORTS_ODB) openroad -no_init -no_splash -threads 1 -exit scripts/hold_buffers.tcl < /dev/null | \

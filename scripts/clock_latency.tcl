@@ -13,7 +13,8 @@
 # "srams" every SRAM clock pin and "all" both. The lines balance-CLASS give the
 # means of the clock balance's own groups (each gate, each leaf of the free
 # tree), one value a group, for the balanced, early and mean classes, so their
-# min and max are the spread of the group means.
+# min and max are the spread of the group means; registers-CLASS gives the
+# registers of each class.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
@@ -150,6 +151,7 @@ foreach clock {clk clk_axi} {
     lassign $::latency_balance($inst) class key
     dict for {corner time} $corners {
       dict lappend balance [list $corner $class] $key $time
+      dict lappend groups "$corner registers-$class" $time
     }
   }
   dict for {class_key values} $balance {
