@@ -328,7 +328,12 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     incr stage
   }
 
-  # the rtl ties scan_out low, possibly through port buffers
+  # the rtl ties scan_out low, possibly through port buffers, and a chain
+  # stitched before ends on its last flop's output
+  # the walk back from the port passes only buffers that serve the port
+  # alone: stitched again after repair, a chain's last flop may drive a
+  # buffer that also drives logic, and moving that buffer's input to the new
+  # last flop would change the logic (run p9)
   set load [$block findBTerm "scan_out\[$chain\]"]
   while {1} {
     set net [$load getNet]
@@ -336,16 +341,19 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       break
     }
     set driver ""
+    set sinks [llength [$net getBTerms]]
     foreach pin [$net getITerms] {
       if {[$pin isOutputSignal]} {
         set driver [$pin getInst]
+      } elseif {[$pin isInputSignal]} {
+        incr sinks
       }
     }
     if {$driver eq ""} {
       error "scan: scan_out\[$chain\] has no driver"
     }
     set master [[$driver getMaster] getName]
-    if {[string match TIELO* $master] || [string match SDF* $master]} {
+    if {[string match TIELO* $master] || [string match SDF* $master] || $sinks > 1} {
       break
     }
     if {![scan_is_buffer $driver]} {

@@ -37,7 +37,7 @@ Each trial started from run p8's database as the tree builder left it (``4_1_tre
      - 1,351
      - 4,781
    * - 2
-     - balance of every gate and free-tree leaf at both corners on the M6 estimate, column pipeline and decode port registers 40 ps early
+     - balance of every gate and free-tree leaf at both corners on the M6 estimate, decode port registers 40 ps early
      - 172
      - 1,039
      - 2,054
@@ -72,7 +72,7 @@ Each trial started from run p8's database as the tree builder left it (``4_1_tre
      - 1,332
      - 2,389
 
-Trial 4 placed no HB cell, so the HB cells stay barred (see the plan's repair margins). In trial 3 the scan shift steps that took buffers were classified by where they run, from the capture flop's scan input back through the hold buffers to the launching flop.
+In every trial the column pipeline gates stayed at the balanced arrival, because the patterns that named them (``*u_gate_c1`` and so on) matched no instance, which is named ``u_column_N.u_gate_cK.u_icg``. The first tree of run p9 showed it, and the patterns were corrected before the run was started again. Trial 4 placed no HB cell, so the HB cells stay barred (see the plan's repair margins). In trial 3 the scan shift steps that took buffers were classified by where they run, from the capture flop's scan input back through the hold buffers to the launching flop.
 
 .. list-table::
    :header-rows: 1
@@ -172,4 +172,4 @@ The floorplan and scan check now holds utilization at placement to the specifica
 Run p9
 ------
 
-Run p9 is one ``make signoff`` in a fresh clone at commit cb5d08d.
+Run p9 is one ``make signoff`` in a fresh clone. Its first start, at commit cb5d08d, was stopped at global route when the tree showed the pipeline gates at the balanced arrival (``balance-early`` held only the 34 port registers of the decode, 208 to 220 ps at FF against a mean of 231.4 ps) and the ingress hold phase added 2,011 buffers. It was started again at commit 13e0466.
