@@ -105,8 +105,8 @@ The plan was reviewed from the requirements and the plan alone, by working concr
    * - C3
      - The 6 ps ``in_data`` hold margin comes from run p8, whose clock was estimated on M5, while the flow now estimates it on M6.
      - minor
-     - Both the data's reference and the capture clock are register clock pins of the same estimate, so the change cancels apart from the few ps of group-to-group scatter, which the p8 gap already contains. The gap is measured again on the next routed run.
-     - ``make correlate`` on the next routed run
+     - Both the data's reference and the capture clock are register clock pins of the same estimate, so the change cancels apart from the few ps of group-to-group scatter, which the p8 gap already contains. Measured again on run p9, the largest fall was 5.3 ps, as before.
+     - ``make correlate`` (run p9)
    * - C4
      - The fourth pipeline stage, clocked early, feeds the lane adders, whose lowest sum bits are one XOR from their inputs, so the SRAM write data and the sum register's low bits lose the offset in hold.
      - minor

@@ -97,6 +97,16 @@ Every run is at ``CHILDREN`` = 32 with 8 threads, timed at SS with the flow SDC 
      - 0 after detailed route, 0 after the ECO stage's route; sign-off DRC, LVS and routing pass
      - 9,728 (design area 11,975 with macros, 59.9%)
      - ``p8_closure.rst``
+   * - p9
+     - 0881026 (RTL), 13e0466 (flow)
+     - GDS, ECO stage and sign-off, which failed on the logic of 19 registers (the second stitching's fault, fixed at 81cb0a4)
+     - +5.9 (sign-off, SS)
+     - 0
+     - +2.6 at FF
+     - 0
+     - 0 after detailed route, nothing for the ECO stage to repair; sign-off DRC, LVS and routing pass
+     - 8,500 (design area 10,747 with macros, 53.8%)
+     - ``p9_hold_recovery.rst``
 
 From p5 on, WNS, TNS and hold are sign-off's figures on the routed database, with parasitics extracted from the layout. Hold and DRC are not measured before the clock tree and routing. Detailed routing of p4 was stopped in its fifth pass with 5,492 violations, all of them at the SRAM pin edges, which run p5 cured by putting the pins on the routing tracks.
 

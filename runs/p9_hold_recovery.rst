@@ -172,4 +172,103 @@ The floorplan and scan check now holds utilization at placement to the specifica
 Run p9
 ------
 
-Run p9 is one ``make signoff`` in a fresh clone. Its first start, at commit cb5d08d, was stopped at global route when the tree showed the pipeline gates at the balanced arrival (``balance-early`` held only the 34 port registers of the decode, 208 to 220 ps at FF against a mean of 231.4 ps) and the ingress hold phase added 2,011 buffers. It was started again at commit 13e0466.
+Run p9 was built with ``make signoff`` in a fresh clone. Its first start, at commit cb5d08d, was stopped at global route when the tree showed the pipeline gates at the balanced arrival (``balance-early`` held only the 34 port registers of the decode, 208 to 220 ps at FF against a mean of 231.4 ps) and the ingress hold phase added 2,011 buffers. It was started again at commit 13e0466 (18:52) and reached sign-off at 20:47, which was run once more with ``SIGNOFF_FLAGS=--record`` so that its figures were written. Detailed routing took 79 minutes (18,093, 2,806, 1,912, 59, 2, 2 and 0 violations), and the ECO stage found nothing to repair (``eco: worst setup 5.9 ps, worst hold 2.6 ps, 0 slew and 0 load misses``).
+
+Sign-off failed::
+
+    FAIL  equiv        5 of 6 items passed, 184 s
+            fail registers: 19 of 11742 registers' next states differ from the synthesised netlist: u_column_2.data_c3[53], u_decode.c2_forward, u_tracker.counter[0][15], u_tracker.counter[0][16], u_tracker.counter[0][17] and 14 more
+    SIGNOFF FAIL rdu (not signed off): 23 passed; failed: gatesim, equiv, rtl, power, ir; not applicable: lock, frozen, antenna, rebuilt, levels, record
+
+Every bench run failed on the final netlist, so power and IR drop had no activity. A comparison of every logic cell's inputs, traced back through buffers to their driving cells, between the tree as built (``4_1_tree.odb``) and the database after the post-tree hook found three inputs moved to other flops' outputs, for example ``_62291_: u_tracker.counter[0][15]/QN -> u_tracker.counter[3][23]/QN``. The cause was the second stitching's walk back from each ``scan_out`` port to the old last flop of its chain. After the placement repair, that flop's output drove a buffer that served both the port's path and logic, and the walk moved the buffer's input to the new last flop. From the same ``4_1_tree.odb``, the old script moved four inputs and the fixed one (commit 81cb0a4), which walks back only through buffers with no other load, moved none. The fault was not in the placement stitching, which runs before any repair buffer exists.
+
+Apart from the logic of those 19 registers, the layout met every other check. Its figures are set against run p8's below. Groups are those of ``make hold-buffers``, the spreads those of ``make clock-latency`` on the sign-off extraction (``registers-balanced`` leaves out the registers early by design), and utilization that of the floorplan check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run p8
+     - run p9
+   * - hold buffers, SRAM inputs
+     - 489
+     - 214
+   * - hold buffers, ingress ports
+     - 2,863
+     - 1,498
+   * - hold buffers, scan shift
+     - 15,232
+     - 551
+   * - hold buffers, other
+     - 1,618
+     - 1,428
+   * - hold buffers in all
+     - 20,202
+     - 3,691
+   * - utilization at placement, after the tree, after global route, after routing
+     - 49.6%, 59.6%, 59.9%, 59.9%
+     - 49.7%, 53.6%, 53.8%, 53.8%
+   * - cells after routing (without taps, fillers and macros)
+     - 72,457
+     - 55,570
+   * - balanced register spread, SS and FF
+     - 40.5 and 30.5 ps (all registers)
+     - 32.5 and 25.1 ps (365.4 to 397.9 and 222.9 to 248.0 ps)
+   * - group means of the balance, SS and FF
+     - 354.6 to 391.5 and 215.9 to 242.2 ps
+     - 365.6 to 393.1 and 223.8 to 245.2 ps
+   * - early registers, SS and FF
+     - none
+     - 336.8 to 367.6 and 206.9 to 229.1 ps, means 375.7 and 232.8 ps
+   * - ``clk_axi`` mean against ``clk``, SS and FF
+     - +22.3 and 0 ps
+     - +0.7 and +0.3 ps
+   * - port skew (limit 47.05 ps)
+     - 20.4 ps
+     - 38.9 ps, ``u_decode.port_length[0]`` at SS
+   * - clock pin slew at TT (limit 60 ps)
+     - 36.7 ps
+     - 40.4 ps
+   * - setup slack, SS and FF
+     - +18.5 and +205.3 ps
+     - +5.9 and +208.5 ps
+   * - hold slack, FF and SS
+     - +5.6 and +19.1 ps
+     - +2.6 and +21.7 ps
+   * - shift setup at SS
+     - +4.59 ns
+     - +4.58 ns
+   * - SLVT share
+     - 1.49%
+     - 2.43%
+   * - power at TT, IR drop
+     - 87.5 mW, 1.86%
+     - not measured (no activity)
+   * - detailed route, ECO stage
+     - 73 and 81 minutes
+     - 79 and about 10 minutes
+
+The own checks passed on the final database and netlist: ``SCAN SHIFT PASS: 16 chains, longest 776 stages, 14134 bits checked in 1616 cycles``, ``XCHECK PASS``, ``PASS check_vt: SLVT share 2.43%`` and ``PASS check_floorplan`` with ``utilization: 53.8% after routing``. The scan shift simulation shifts through the chains with ``scan_en`` high, so it did not see the moved logic input.
+
+``make correlate`` on run p9 gave these largest falls of the routed slack below the estimate at global route. The ``in_data`` capture registers fell 5.3 ps at most, as in run p8, so their 6 ps margin holds (routed worst +5.7 ps). The SRAM write data fell up to 18.4 ps and the decode's setup paths up to 31.8 ps, beyond the 15 ps and 30 ps margins, which left the +2.6 ps hold at the SRAM write data of column 4 and the +5.9 ps setup on ``u_decode.port_tree[1]`` to ``u_decode.c2_bad``. Both are met, and the margins were not changed for the next run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoints (routed hold under 60 ps at FF)
+     - count
+     - largest fall at FF (ps)
+   * - ``data_c1`` data inputs
+     - 512
+     - 5.3
+   * - ``data_c2`` to ``data_c4`` data inputs
+     - 1,536
+     - 11.0
+   * - scan inputs
+     - 11,727
+     - 14.8
+   * - SRAM inputs
+     - 582
+     - 18.4
+
+Not done on run p9: power and IR drop, the hand-off comparison and the integration figures, since its netlist is wrong. The job's power aim (at most 87.5 mW at TT) is therefore unmeasured. Run p10, one uninterrupted ``make signoff SIGNOFF_FLAGS=--record`` at commit 81cb0a4 in a fresh clone with the lock beside it, was started at 21:21 and had not finished when this record was written.

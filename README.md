@@ -6,7 +6,9 @@ Martos-RDU is the in-network reduction unit of one 400G port of a 25.6 Tb/s swit
 
 The picture is the signed-off design of run p8 (grey SRAMs, blue flops, green logic, orange buffers, magenta clock gates, red taps, dark grey fillers), drawn by `make picture`.
 
-**Release 1.0 is signed off.** `make signoff` on run p8 gives `SIGNOFF PASS rdu: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, record`, and the project's own checks pass. Sign-off ran in a fresh clone without the lock folder beside it, so its lock check had nothing to compare; `signoff lock` in the development checkout gives LOCK PASS. Release 1.0 is the commit that carries this README; its RTL is that of commit 0881026 and its flow and sign-off configuration those of commit 9a261c3, built as run p8 (`runs/p8_closure.rst`), and the figures below come from that run unless another is named.
+**Release 1.0 is signed off.** `make signoff` on run p8 gives `SIGNOFF PASS rdu: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, record`, and the project's own checks pass. Sign-off ran in a fresh clone without the lock folder beside it, so its lock check had nothing to compare; `signoff lock` in the development checkout gives LOCK PASS. Release 1.0 is commit 63714c6; its RTL is that of commit 0881026 and its flow and sign-off configuration those of commit 9a261c3, built as run p8 (`runs/p8_closure.rst`). The table below gives release 1.0's figures, from run p8 unless another is named.
+
+**This commit is not signed off.** It carries the scan, clock and hold changes that follow release 1.0, on the same RTL and testbench: chains stitched through whole clock groups and leaves, every clock gate and free-tree leaf balanced at SS and FF, the column pipeline and the SRAMs clocked early, a 6 ps hold margin on the `in_data` paths, and a floorplan check held to 52% at placement and 54% after routing (`doc/plan.rst`, `runs/p9_hold_recovery.rst`). Run p9, at commit 13e0466, routed clean with 3,691 hold buffers (20,202 in run p8), 53.8% utilization after routing (59.9%), 55,570 cells (72,457), setup +5.9 ps at SS and hold +2.6 ps at FF. Its sign-off failed on the logic of 19 registers, which the chains' second stitching had changed (`gatesim`, `equiv` and `rtl`, and `power` and `ir` for want of activity). Commit 81cb0a4 fixes the stitching, and the run that checks the fix had not finished when this commit was made. `signoff/pending` lists the five checks.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -62,24 +64,25 @@ The design is one flat level, so the flat-timing script that a hierarchy needs d
 
 ## Closed and open
 
-Closed:
-- The specification and the review table, the protocol models, the complete RTL (frozen at commit 0881026), and the testbench with all twelve runs passing. The two runs added for this release, `+test=meeting` and `+test=unaligned`, judge the meeting rules, the counter clear and register reads against changes of their slots by the distance between an access and a header, and unaligned AXI addresses, whose handling the interface specification now settles (bits 1:0 are not decoded). The four-state run checks from the first edge of each clock. Each new check fails on a fault planted in a copy of the RTL, and two of them are sign-off faults. Coverage is 100% of lines and 99.6% of branches (the branch left is the test-mode reset bypass), and the mutants are at the bar with one survivor, `u_regs.pending` stuck at 1, which the bench record shows step by step to be equivalent to the design under the 2:1 clock relation (`runs/bench_weak_spots.rst`).
-- Timing in both modes at SS, TT and FF on the signed-off database, with every sign-off check of run p8 passing. The repair margins (setup 30 ps, hold 15 ps) come from the gap between the estimate at global route and the routed extraction on the 100 worst endpoints of run p6 (`runs/p6_correlation.rst`), and the hold repair repeats until a pass adds no cell. `scan_en` is timed in one core period without any exception. The flow's fast corner reads the SRAM's timing arcs, shown by its hold at an SRAM write data pin equalling sign-off's (p6 record).
-- Electrical: no pin over the slew or load limits at either corner, and a buffer at every port that switches, the scan ports buffered at stitching. The flow's design repair works under a fanout limit of 24 and with slew and load margins, after placement, after the tree and at global route.
-- The clock tree: after the tree builder, each clock gate's group and the free tree are padded with BUFx4 buffers to one insertion at SS, and each SRAM is clocked from a buffer beside its pins in parallel with the nearest register leaf, balanced with its column (the derivation is in the design plan, under Clocks). Routed, the registers of `clk` lie within 40.5 ps at SS and 30.5 ps at FF, against 75.0 and 43.6 ps in run p6.
-- The ECO stage is part of `make handoff` and `make signoff`: on the routed database of run p8 it inserted 9 hold buffers for 9 AXI-domain endpoints at -3.9 ps, routed every net again and wrote its database ahead of every extraction, and it gives the scan inputs' nets their ports' names.
-- The hand-off views of run p8 (`make handoff`): GDS, LEF, Liberty with supply pins and SPEF written one session a corner, the final netlist, the SDC of both modes and setup and hold reports at both corners in both modes. `make handoff-compare` passes on them: the netlist, LEF, both Liberty views and the database have the same 1,306 ports, every pin is on its planned edge and layer, and at eleven named ports the Liberty's setup, hold and clock-to-output figures agree with the block's own timing under the view's conditions within 1.0 ps. The integration notes give the outline, pins, keep-outs, clocks, budgets, resets, test and power, with the measured figures generated from run p8 (`doc/integration_figures.rst`).
-- The project's own checks on the signed-off database and netlist: the scan shift simulation of the final netlist (`SCAN SHIFT PASS: 16 chains, longest 776 stages, 14134 bits checked in 1616 cycles`), the four-state simulation (`XCHECK PASS 280 cycles and 30 result beats`), the SLVT share (1.49%) and the floorplan and scan targets (utilization 59.9% after routing, within the 45 to 60% that the check allows). Each of them is seen to fail on its planted fault under sign-off's `faults` check, which passed 9 of 9.
-- Gate-level simulation of the final netlist and the synthesized netlist, every bench run (the workload, both reset runs and the rest) from three random starts and from all ones, by sign-off's `gatesim` check.
-- The stage thread count is fixed at 8, and every stage reruns when the content of its inputs changes.
+Closed in release 1.0 (commit 63714c6, run p8):
+- The specification and the review table, the protocol models, the complete RTL (frozen at commit 0881026), and the testbench with all twelve runs passing. Coverage is 100% of lines and 99.6% of branches (the branch left is the test-mode reset bypass), and the mutants are at the bar with one survivor, `u_regs.pending` stuck at 1, which the bench record shows step by step to be equivalent to the design under the 2:1 clock relation (`runs/bench_weak_spots.rst`).
+- Timing in both modes at SS, TT and FF, electrical limits, the power grid and IR drop, DRC, LVS, gate-level simulation and equivalence on the signed-off database, and the project's own checks (scan shift simulation of the final netlist, four-state simulation, SLVT share, floorplan and scan targets).
+- The hand-off views of run p8 (`make handoff`) and their comparison with each other and with the database (`make handoff-compare`), and the integration notes with figures generated from run p8 (`doc/integration_figures.rst`).
+
+Closed at this commit, as run p9 measured them:
+- Scan chains through whole clock groups and, after the tree, through whole leaves, 16 chains of 776 flops on `clk` and one of 98 on `clk_axi`, with each scan input's net named for its port at the stitching, so that the ECO stage only checks the names. Scan shift hold buffers fell from 15,232 to 551, and the scan shift simulation passes.
+- Every clock gate, free-tree leaf and SRAM clock buffer balanced at both corners, on a clock wire estimate taken from run p8's extraction (M6). The balanced registers lie within 32.5 ps at SS and 25.1 ps at FF once routed, against aims of 35 and 25 ps.
+- `clk_axi` level with `clk` once routed, +0.7 ps at SS and +0.3 ps at FF (+22.3 ps at SS in run p8), from a chain that mixes SLVT and LVT buffers.
+- Column 7's SRAM clocked from a buffer beside its pins on a net 10.7 um away (40 um in run p8).
+- The ingress capture registers and the column pipeline clocked about 30 ps (SS) and 18 ps (FF) before the mean, and the registers behind `out_ready` at the mean, inside the port skew window (38.9 ps of 47.05 ps). The `in_data` paths' hold margin is 6 ps, from the largest fall of their routed slack below the estimate (5.3 ps in runs p8 and p9).
+- Hold buffers 3,691 in all after the ECO stage (at most 5,000 was the aim) and utilization 53.8% after routing (at most 54%). The floorplan check now holds placement to 52% within 3 points and the built layout to 54%, and it fails on run p8's routed database (59.9%).
+- The review of the scan and clock plan (cases C1 to C12 in `doc/design_review.rst`), and the reason why the platform bars the HB delay cells, which stay unused.
 
 Open:
-- One `make signoff` from a clean checkout was not run from start to end. Run p8 was built in a fresh clone with an empty build folder over four invocations, the stages of each rerun only when the content of their inputs had changed (`runs/p8_closure.rst`).
-- The clock spread after routing is 40.5 ps at SS, above the aim of 35 ps, from the free tree's own spread and the gates with more than one leaf.
-- The router does not route only what an ECO changed: on a routed database it works through every net, and with the repair's cells among the old wires it diverged (p6 record). The ECO stage therefore routes every net again whenever it changes anything, which cost 81 minutes in run p8 and moves every wire.
-- Hold buffers: 20,202, which is 28% of the 72,457 cells after routing (15,232 on scan shift steps, 2,863 behind the ingress ports, 1,618 on other paths and 489 at the SRAM inputs). The 15 ps margin applies to every shift step, and the gates' groups, balanced at SS, come out up to 55 ps apart at FF. Utilization is 50% at placement against the planned 52%, and 59.9% after routing, and the cell count is above the requirement's estimate of about 50,000 (the locked ceiling is 100,000).
-- `clk_axi`, built to the insertion of `clk` on placement estimates, arrives 22 ps after `clk` at SS and level with it at FF once routed; the port skew check passes.
-- The stitching leaves each scan input's name on the net behind its port buffer, and the ECO stage swaps the names before it writes the netlist. The fix at the stitching itself would rerun the flow from placement and has not been made.
-- Column 7's SRAM is clocked from a register leaf about 40 um from its pins.
+- Sign-off at this commit. Run p9's sign-off failed on the stitching fault that commit 81cb0a4 fixes, and its rerun has not finished. Release 1.1 needs one uninterrupted `make signoff` from an empty build folder in a fresh clone with the lock beside it, and it has not been run.
+- Power on the workload at TT and IR drop were not measured on run p9, so the aim of at most 87.5 mW is open.
+- Slack is thinner than in release 1.0: setup +5.9 ps at SS (the decode's paths fell up to 31.8 ps below the estimate, against a 30 ps margin) and hold +2.6 ps at FF (the SRAM write data fell up to 18.4 ps, against 15 ps).
+- 1,498 hold buffers remain behind the ingress ports. The early clock that would cover the derate on a port path is bounded by the port skew window at SS.
+- The router does not route only what an ECO changed, so the ECO stage routes every net again whenever it changes anything (81 minutes in run p8).
 - The SRAM has a typical-only abstract view, so its timing at both corners, its power and its share of the IR drop are estimates. The Liberty views of the block leave out the 5% derates and give maximum clock-to-output only.
 - Signals route on M2 to M7 (the requirements allow M1 to M7). The Murphi models have not been run at eight entries.
