@@ -216,7 +216,7 @@ Every flop except the reset synchronizers is a scan flop, swapped after floorpla
 
 A shift step is a direct path from one flop's output to the next flop's scan input, and at FF the SDFHx1 gives about 30 ps from clock to output against a scan input hold of a few ps. A step between two flops on one leaf of the tree sees only that leaf's few ps of skew and the derate on the leaf's own net, and it meets the 8 ps of hold uncertainty and the 15 ps margin with no buffer. A step between two leaves also sees the difference of their arrivals and the derate over the branches below their common point, more so between two clock groups than between two leaves of one gate's tree. Those steps took the 15,232 scan-shift hold buffers of run p8, whose chains ran through the flops of one clock in one serpentine by location.
 
-The chains therefore run through whole clock groups, and inside a group through whole leaves. A group is the set of flops behind one gate, or on the free tree one leaf. The chains are stitched twice. After global placement, when no tree exists, the free tree's flops are grouped by 20 um strips of the block, which the tree builder later clusters onto the same or neighbouring leaves, and a gate's flops form one leaf. After the tree is built and balanced, and before any repair, the chains are stitched again from the leaves themselves. Inside a leaf the chain follows a serpentine by location. The groups are joined from west to east, the leaves of a group likewise, each walked from its end nearer the last flop, and the early groups come last, so that no step leaves an early group for a later one. A chain is cut from this order at equal lengths, so it may end inside a group. In a trial on run p8's tree, stitching by group alone took the scan-shift hold buffers after the tree from 14,799 to 2,002, and 1,498 of the 2,054 left with the balance were on steps between two leaves of one gate, which the second stitching removes.
+The chains therefore run through whole clock groups, and inside a group through whole leaves. A group is the set of flops behind one gate, or on the free tree one leaf. The chains are stitched twice. After global placement, when no tree exists, the free tree's flops are grouped by 20 um strips of the block, which the tree builder later clusters onto the same or neighbouring leaves, and a gate's flops form one leaf. After the tree is built and balanced, and before any repair, the chains are stitched again from the leaves themselves. Inside a leaf the chain follows a serpentine by location. The groups are joined from west to east, the leaves of a group likewise, each walked from its end nearer the last flop, and the early groups come last, so that no step leaves an early group for a later one. A chain is cut from this order at equal lengths, so it may end inside a group. Each stitching ends by checking that every logic input is still fed, through buffers, by the cell or port that fed it before, and the flow stops otherwise. In a trial on run p8's tree, stitching by group alone took the scan-shift hold buffers after the tree from 14,799 to 2,002, and 1,498 of the 2,054 left with the balance were on steps between two leaves of one gate, which the second stitching removes.
 
 No lockup latch is used. Every step goes from a leaf to one at most a group spread later, or to an earlier one, and a latch's clock pin would have to join the launching leaf's tree after the tree is built. The hold buffers that the remaining joins need are counted with the scan shift group by ``make hold-buffers``.
 

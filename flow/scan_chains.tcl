@@ -317,6 +317,41 @@ foreach clock [lsort [dict keys $domains]] {
 }
 puts "scan: $group_count clock groups on $leaf_count leaves"
 
+# the cell or port behind each logic input, through buffers
+proc scan_source {net} {
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver $pin
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    if {![scan_is_buffer [$driver getInst]]} {
+      return "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return ""
+}
+proc scan_logic_sources {block} {
+  set sources [dict create]
+  foreach inst [$block getInsts] {
+    if {[scan_is_buffer $inst]} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {SI SE}} continue
+      dict set sources [list [$inst getName] [[$iterm getMTerm] getName]] [scan_source [$iterm getNet]]
+    }
+  }
+  return $sources
+}
+set logic_sources [scan_logic_sources $block]
+
 # stitch
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set previous [scan_input_net $block "scan_in\[$chain\]"]
@@ -417,6 +452,17 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
 }
 puts "scan: $port_buffers scan ports buffered after stitching"
+
+# every logic input still fed by the cell or port that fed it before
+set changed {}
+dict for {key source} [scan_logic_sources $block] {
+  if {[dict exists $logic_sources $key] && [dict get $logic_sources $key] ne $source} {
+    lappend changed "[join $key /] from [dict get $logic_sources $key] to $source"
+  }
+}
+if {[llength $changed] > 0} {
+  error "scan: the stitching moved [llength $changed] logic inputs, such as [join [lrange $changed 0 2] {, }]"
+}
 
 # audit the stitched netlist from every scan_in
 set stitched [dict create]

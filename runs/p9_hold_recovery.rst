@@ -180,7 +180,7 @@ Sign-off failed::
             fail registers: 19 of 11742 registers' next states differ from the synthesised netlist: u_column_2.data_c3[53], u_decode.c2_forward, u_tracker.counter[0][15], u_tracker.counter[0][16], u_tracker.counter[0][17] and 14 more
     SIGNOFF FAIL rdu (not signed off): 23 passed; failed: gatesim, equiv, rtl, power, ir; not applicable: lock, frozen, antenna, rebuilt, levels, record
 
-Every bench run failed on the final netlist, so power and IR drop had no activity. A comparison of every logic cell's inputs, traced back through buffers to their driving cells, between the tree as built (``4_1_tree.odb``) and the database after the post-tree hook found three inputs moved to other flops' outputs, for example ``_62291_: u_tracker.counter[0][15]/QN -> u_tracker.counter[3][23]/QN``. The cause was the second stitching's walk back from each ``scan_out`` port to the old last flop of its chain. After the placement repair, that flop's output drove a buffer that served both the port's path and logic, and the walk moved the buffer's input to the new last flop. From the same ``4_1_tree.odb``, the old script moved four inputs and the fixed one (commit 81cb0a4), which walks back only through buffers with no other load, moved none. The fault was not in the placement stitching, which runs before any repair buffer exists.
+Every bench run failed on the final netlist, so power and IR drop had no activity. A comparison of every logic cell's inputs, traced back through buffers to their driving cells, between the tree as built (``4_1_tree.odb``) and the database after the post-tree hook found three inputs moved to other flops' outputs, for example ``_62291_: u_tracker.counter[0][15]/QN -> u_tracker.counter[3][23]/QN``. The cause was the second stitching's walk back from each ``scan_out`` port to the old last flop of its chain. After the placement repair, that flop's output drove a buffer that served both the port's path and logic, and the walk moved the buffer's input to the new last flop. From the same ``4_1_tree.odb``, the old script moved four inputs and the fixed one (commit 81cb0a4), which walks back only through buffers with no other load, moved none. The fault was not in the placement stitching, which runs before any repair buffer exists. The stitching now also checks, each time, that every logic input is still fed, through buffers, by the cell or port that fed it before. On the same ``4_1_tree.odb`` that check passes with the fixed walk and stops the old one with ``scan: the stitching moved 4 logic inputs, such as _42441_/A from u_column_2.data_c2\\[53\\]$_DFF_P_/QN to u_column_2.data_c2\\[16\\]$_DFF_P_/QN``.
 
 Apart from the logic of those 19 registers, the layout met every other check. Its figures are set against run p8's below. Groups are those of ``make hold-buffers``, the spreads those of ``make clock-latency`` on the sign-off extraction (``registers-balanced`` leaves out the registers early by design), and utilization that of the floorplan check.
 
