@@ -8,7 +8,7 @@ The picture is the signed-off design of run p8 (grey SRAMs, blue flops, green lo
 
 **Release 1.0 is signed off.** `make signoff` on run p8 gives `SIGNOFF PASS rdu: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, record`, and the project's own checks pass. Sign-off ran in a fresh clone without the lock folder beside it, so its lock check had nothing to compare; `signoff lock` in the development checkout gives LOCK PASS. Release 1.0 is commit 63714c6; its RTL is that of commit 0881026 and its flow and sign-off configuration those of commit 9a261c3, built as run p8 (`runs/p8_closure.rst`). The table below gives release 1.0's figures, from run p8 unless another is named.
 
-**This commit is not signed off.** It carries the scan, clock and hold changes that follow release 1.0, on the same RTL and testbench: chains stitched through whole clock groups and leaves, every clock gate and free-tree leaf balanced at SS and FF, the column pipeline and the SRAMs clocked early, a 6 ps hold margin on the `in_data` paths, and a floorplan check held to 52% at placement and 54% after routing (`doc/plan.rst`, `runs/p9_hold_recovery.rst`). Run p9, at commit 13e0466, routed clean with 3,691 hold buffers (20,202 in run p8), 53.8% utilization after routing (59.9%), 55,570 cells (72,457), setup +5.9 ps at SS and hold +2.6 ps at FF. Its sign-off failed on the logic of 19 registers, which the chains' second stitching had changed (`gatesim`, `equiv` and `rtl`, and `power` and `ir` for want of activity). Commit 81cb0a4 fixes the stitching, and the run that checks the fix had not finished when this commit was made. `signoff/pending` lists the five checks.
+**This commit is not signed off.** It carries the scan, clock and hold changes that follow release 1.0, on the same RTL and testbench: chains stitched through whole clock groups and leaves, every clock gate and free-tree leaf balanced at SS and FF, the column pipeline and the SRAMs clocked early, a 6 ps hold margin on the `in_data` paths, and a floorplan check held to 52% at placement and 54% after routing (`doc/plan.rst`, `runs/p9_hold_recovery.rst`). Run p9, at commit 13e0466, routed clean with 3,691 hold buffers (20,202 in run p8), 53.8% utilization after routing (59.9%), 55,570 cells (72,457), setup +5.9 ps at SS and hold +2.6 ps at FF. Its sign-off failed on the logic of 19 registers, which the chains' second stitching had changed (`gatesim`, `equiv` and `rtl`, and `power` and `ir` for want of activity). Commit 81cb0a4 fixes the stitching, and commit 254fab4 makes every stitching check that each logic input keeps its driving cell. Run p10, one `make signoff` at commit 81cb0a4 in a fresh clone, had not finished when this commit was made. `signoff/pending` lists the five checks.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -79,7 +79,7 @@ Closed at this commit, as run p9 measured them:
 - The review of the scan and clock plan (cases C1 to C12 in `doc/design_review.rst`), and the reason why the platform bars the HB delay cells, which stay unused.
 
 Open:
-- Sign-off at this commit. Run p9's sign-off failed on the stitching fault that commit 81cb0a4 fixes, and its rerun has not finished. Release 1.1 needs one uninterrupted `make signoff` from an empty build folder in a fresh clone with the lock beside it, and it has not been run.
+- Sign-off at this commit. Run p9's sign-off failed on the stitching fault that commit 81cb0a4 fixes, and run p10, which checks the fix, has not finished. Release 1.1 needs one uninterrupted `make signoff` from an empty build folder in a fresh clone with the lock beside it, and it has not been run.
 - Power on the workload at TT and IR drop were not measured on run p9, so the aim of at most 87.5 mW is open.
 - Slack is thinner than in release 1.0: setup +5.9 ps at SS (the decode's paths fell up to 31.8 ps below the estimate, against a 30 ps margin) and hold +2.6 ps at FF (the SRAM write data fell up to 18.4 ps, against 15 ps).
 - 1,498 hold buffers remain behind the ingress ports. The early clock that would cover the derate on a port path is bounded by the port skew window at SS.
