@@ -1,7 +1,7 @@
 Martos-RDU integration notes
 ============================
 
-The ``rdu`` macro is placed as a strip between the packet pipeline to the north and the egress scheduler to the south. The switch carries sixteen copies, one for each 400G port's reduction traffic. The ports and their behaviour are specified in the Martos-RDU interface specification, and the structure in the Martos-RDU design plan. The measured figures in these notes come from run p8, release 1.0, which is signed off, and the figures under Measured figures are generated from that run's reports.
+The ``rdu`` macro is placed as a strip between the packet pipeline to the north and the egress scheduler to the south. The switch carries sixteen copies, one for each 400G port's reduction traffic. The ports and their behaviour are specified in the Martos-RDU interface specification, and the structure in the Martos-RDU design plan. The measured figures in these notes come from run p11, release 1.1, which is signed off, and the figures under Measured figures are generated from that run's reports.
 
 Outline
 -------
@@ -107,7 +107,7 @@ The GDS contains no layout for the eight SRAMs. The platform ships no GDS for ``
 
 The Liberty views are written without the 5% on-chip variation derates of the constraints and with ideal edges at the pins, where sign-off drives every input with ``BUFx4_ASAP7_75t_L`` and loads every port with 6 fF. Chip timing must therefore apply its own derates to the block's arcs and take the slew of its own clock and data drivers into account. The clock-to-output figures are maximum delays, and the views have no separate minimum.
 
-``make handoff-compare`` checks the views against each other and against the database. On the views of run p8 it passes. The netlist, the LEF, both Liberty views and the database have the same 1,306 signal ports with the same directions, every LEF pin is on its planned edge, layer and span, both supply nets are on M9 alone and are supply pins in the Liberty views, and the obstructions cover every layer that the block uses (M1 to M9). At ``in_data[0]``, ``in_valid``, ``in_ready``, ``out_data[0]``, ``out_ready``, ``axi_wdata[0]`` and ``axi_rdata[0]`` the setup, hold and clock-to-output figures of both Liberty views agree with the block's own timing under the same conditions within 1.0 ps. Under the sign-off conditions the block's own figures are 14 to 73 ps above the Liberty figures at SS and 12 to 37 ps above them at FF, for the reasons above.
+``make handoff-compare`` checks the views against each other and against the database. On the views of run p11 it passes. The netlist, the LEF, both Liberty views and the database have the same 1,306 signal ports with the same directions, every LEF pin is on its planned edge, layer and span, both supply nets are on M9 alone and are supply pins in the Liberty views, and the obstructions cover every layer that the block uses (M1 to M9). At ``in_data[0]``, ``in_valid``, ``in_ready``, ``out_data[0]``, ``out_ready``, ``axi_wdata[0]`` and ``axi_rdata[0]`` the setup, hold and clock-to-output figures of both Liberty views agree with the block's own timing under the same conditions within 1.8 ps. Under the sign-off conditions the block's own figures are 7.5 to 74.1 ps above the Liberty figures at SS and 13.6 to 37.0 ps above them at FF, for the reasons above.
 
 Clocks
 ------

@@ -107,9 +107,29 @@ Every run is at ``CHILDREN`` = 32 with 8 threads, timed at SS with the flow SDC 
      - 0 after detailed route, nothing for the ECO stage to repair; sign-off DRC, LVS and routing pass
      - 8,500 (design area 10,747 with macros, 53.8%)
      - ``p9_hold_recovery.rst``
+   * - p10
+     - 0881026 (RTL), 81cb0a4 (flow)
+     - sign-off, stopped at the end of its session after the corners check; the checks left were run on its database with ``--only`` and passed
+     - +0.1 (sign-off, SS)
+     - 0
+     - +2.7 at FF
+     - 0
+     - 0 after detailed route, nothing for the ECO stage to repair; sign-off DRC, LVS and routing pass
+     - 8,498 (53.8%)
+     - ``p11_release_1_1.rst``
+   * - p11
+     - 0881026 (RTL), e38144e (flow), release 1.1
+     - ``make signoff`` in a fresh clone: SIGNOFF PASS and every own check
+     - +0.1 (sign-off, SS)
+     - 0
+     - +2.7 at FF
+     - 0
+     - 0 after detailed route, nothing for the ECO stage to repair; sign-off DRC, LVS and routing pass
+     - 8,498 (design area 10,839 with macros, 53.8%)
+     - ``p11_release_1_1.rst``
 
 From p5 on, WNS, TNS and hold are sign-off's figures on the routed database, with parasitics extracted from the layout. Hold and DRC are not measured before the clock tree and routing. Detailed routing of p4 was stopped in its fifth pass with 5,492 violations, all of them at the SRAM pin edges, which run p5 cured by putting the pins on the routing tracks.
 
-``signoff.csv`` holds sign-off's main figures of run p8, written by ``make signoff SIGNOFF_FLAGS=--record``. Sign-off's record check compares later runs with it.
+``signoff.csv`` holds sign-off's main figures of run p11 (release 1.1), written by ``make signoff SIGNOFF_FLAGS=--record``. Sign-off's record check compares later runs with it.
 
 The bench's own record is ``bench_weak_spots.rst``.

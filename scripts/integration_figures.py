@@ -8,6 +8,9 @@ import sys
 from pathlib import Path
 
 CORNERS = (("slow", "SS"), ("fast", "FF"))
+# register classes of the clock latency report, each listed where it is not every register
+CLASSES = (("registers-balanced", "balanced registers"), ("registers-early", "registers early by design"),
+           ("registers-mean", "registers at the mean"))
 
 # the constraints are evaluated by Tcl itself, with the timing commands
 # recorded instead of applied, so every expression and variable is exactly
@@ -278,12 +281,22 @@ def main():
         for corner, label in CORNERS:
             pins, mean, low, high = latency[(clock, corner, "registers")]
             rows.append([f"``{clock}``", label, pins, f"{mean:.1f}", f"{low:.1f}", f"{high:.1f}", f"{high - low:.1f}"])
+            for group, name in CLASSES:
+                if (clock, corner, group) in latency and latency[(clock, corner, group)][0] != pins:
+                    count, mean, low, high = latency[(clock, corner, group)]
+                    rows.append([f"``{clock}`` ({name})", label, count, f"{mean:.1f}", f"{low:.1f}",
+                                 f"{high:.1f}", f"{high - low:.1f}"])
             if (clock, corner, "srams") in latency:
                 pins, mean, low, high = latency[(clock, corner, "srams")]
                 rows.append([f"``{clock}`` (SRAM clock pins)", label, pins, f"{mean:.1f}", f"{low:.1f}",
                              f"{high:.1f}", f"{high - low:.1f}"])
     lines += table(f"Clock insertion delay in ps, {run}",
                    ["clock", "corner", "register clock pins", "mean", "earliest", "latest", "spread"], rows)
+    if any(group in ("registers-early", "registers-mean") for _, _, group in latency):
+        lines += ["The plan clocks some registers early by design: the column pipeline and the ingress capture "
+                  "registers, so that paths from the input ports and along the columns need fewer hold buffers, "
+                  "and the registers behind ``out_ready`` at the mean. The other registers are balanced, and the "
+                  "first line of each clock and corner covers them all.", ""]
     if not any(group == "srams" for _, _, group in latency):
         lines += ["The SRAM clock pins are not in the latency report of this run, so the table covers the "
                   "registers only.", ""]
