@@ -197,3 +197,36 @@ CORR.. list-table::
    * - release run, wall time
      - 4 h 35 min, 25 GB peak
      - 2 h 22 min, about 22 GB peak
+
+Trials after the release run: where the setup slack went
+--------------------------------------------------------
+
+Two trials started from run p11's placed database (``3_place.odb``) and ran the tree stage and global route at 8 threads, each in a build folder of its own; neither changed the committed flow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - change against run p11
+     - hold buffers after the tree (others, ingress)
+     - worst setup after the tree's repair (ps)
+     - worst setup at global route (ps)
+   * - run p11 as built
+     -
+     - 2,562 and 1,332
+     - +20.6
+     - +30.2
+   * - setup margin 40
+     - ``SETUP_SLACK_MARGIN`` = 40 instead of 30
+     - 2,560 and 1,332
+     - +19.1
+     - +28.8
+   * - decode port registers balanced
+     - the 34 port registers of the decode stay on the balanced tree instead of leaves of their own aimed early
+     - 2,595 and 1,332
+     - +23.0
+     - +29.2
+
+Neither gives the paths more room. With a margin of 40 ps the repair stops short of it, so the margin is not what limits them. With the decode's port registers balanced, the path from ``u_decode.port_tree[1]`` to ``u_decode.c2_bad`` still sits at the margin at global route (+30.1 ps) and ``u_decode.port_tree[0]`` to ``u_tracker.operand_tag[3]`` at +29.2 ps, since the repair then does less; 35 more hold buffers are the only change.
+
+The same path was then timed at SS on run p11's global route (its estimate) and on the routed database with sign-off's extraction, both with the flow's constraints. The two clock arrivals moved together: the launch came 34.5 ps earlier once routed and the capture 33.8 ps earlier, and the common-path credit fell by 3.3 ps. The data path grew by 29.4 ps, from 879.8 to 909.2 ps, and the growth lies on the stages that drive many loads: the inverter and buffer chain that spreads ``port_tree[1]`` to 22, 19, 24 and 24 loads gained 4.9, 8.5 and 2.7 ps on three of its stages, and the next gates gained 6.2, 6.5 and 3.7 ps, as their input wires and loads grew (for example 9.6 to 11.5 fF). So the global-route estimate of signal wires reads about 3% short on these nets, which the 30 ps margin only just covers on a path of 880 ps. A setup margin that grows with the path's wire, or signal-layer resistance and capacitance calibrated against the extraction as the clock's were, is the next step; it needs a new release run to be signed off.
