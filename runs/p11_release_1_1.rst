@@ -229,4 +229,6 @@ Two trials started from run p11's placed database (``3_place.odb``) and ran the 
 
 Neither gives the paths more room. With a margin of 40 ps the repair stops short of it, so the margin is not what limits them. With the decode's port registers balanced, the path from ``u_decode.port_tree[1]`` to ``u_decode.c2_bad`` still sits at the margin at global route (+30.1 ps) and ``u_decode.port_tree[0]`` to ``u_tracker.operand_tag[3]`` at +29.2 ps, since the repair then does less; 35 more hold buffers are the only change.
 
-The same path was then timed at SS on run p11's global route (its estimate) and on the routed database with sign-off's extraction, both with the flow's constraints. The two clock arrivals moved together: the launch came 34.5 ps earlier once routed and the capture 33.8 ps earlier, and the common-path credit fell by 3.3 ps. The data path grew by 29.4 ps, from 879.8 to 909.2 ps, and the growth lies on the stages that drive many loads: the inverter and buffer chain that spreads ``port_tree[1]`` to 22, 19, 24 and 24 loads gained 4.9, 8.5 and 2.7 ps on three of its stages, and the next gates gained 6.2, 6.5 and 3.7 ps, as their input wires and loads grew (for example 9.6 to 11.5 fF). So the global-route estimate of signal wires reads about 3% short on these nets, which the 30 ps margin only just covers on a path of 880 ps. A setup margin that grows with the path's wire, or signal-layer resistance and capacitance calibrated against the extraction as the clock's were, is the next step; it needs a new release run to be signed off.
+The same path was then timed at SS on run p11's global route (its estimate) and on the routed database with sign-off's extraction, both with the flow's constraints. The two clock arrivals moved together: the launch came 34.5 ps earlier once routed and the capture 33.8 ps earlier, and the common-path credit fell by 3.3 ps. The data path grew by 29.4 ps, from 879.8 to 909.2 ps, and the growth lies on the stages that drive many loads: the inverter and buffer chain that spreads ``port_tree[1]`` to 22, 19, 24 and 24 loads gained 4.9, 8.5 and 2.7 ps on three of its stages, and the next gates gained 6.2, 6.5 and 3.7 ps, as their input wires and loads grew (for example 9.6 to 11.5 fF). So the global-route estimate reads about 3% short on this path, which the 30 ps margin only just covers on a path of 880 ps.
+
+The nets' wire capacitance was then read on both databases (``report_net`` at SS) for the 1,821 nets of the 300 worst setup paths at global route. Routed, their wire capacitance was 11% below the estimate in all, and 2 to 7% below it on the 243 nets that the estimate put at 5 fF or more. The decode path's own nets went the other way: ``net7202`` (19 loads) from 10.9 to 12.5 fF, ``net8248`` (24 loads) from 10.2 to 11.5 fF and ``_21708_`` (22 loads) from 18.4 to 20.2 fF. The estimate is therefore not short in general, and scaling every layer's resistance and capacitance would make most paths more pessimistic without reaching these. The next step is to find why these nets of the control band route 10 to 15% longer than their global route, or to give the decode's paths a setup margin of their own; either needs a new release run to be signed off.

@@ -79,7 +79,7 @@ Closed in release 1.1 (commit e38144e, run p11):
 - The hand-off views of run p11 (`make handoff`) and their comparison with each other and with the database (`make handoff-compare`: HANDOFF COMPARE PASS), and the integration notes with figures generated from run p11 (`doc/integration_figures.rst`).
 
 Open:
-- Slack is thin, though met: setup +0.1 ps at SS on the decode's paths from its early port registers (`u_decode.port_tree[1]` to `u_decode.c2_bad`), whose routed slack fell up to 31.3 ps below the global-route estimate against the flow's 30 ps margin, and hold +2.7 ps at FF on column 4's SRAM write data, which fell up to 18.8 ps against the 15 ps margin. Release 1.0 had +18.5 and +5.6 ps. Two trials after the release run (`runs/p11_release_1_1.rst`) found that neither a 40 ps setup margin nor balancing the decode's port registers gives these paths more room: the global-route estimate of the high-fanout signal nets reads about 3% short (29.4 ps on the 880 ps decode path). Calibrating the signal layers' resistance and capacitance against the extraction is the next step, and needs a new release run.
+- Slack is thin, though met: setup +0.1 ps at SS on the decode's paths from its early port registers (`u_decode.port_tree[1]` to `u_decode.c2_bad`), whose routed slack fell up to 31.3 ps below the global-route estimate against the flow's 30 ps margin, and hold +2.7 ps at FF on column 4's SRAM write data, which fell up to 18.8 ps against the 15 ps margin. Release 1.0 had +18.5 and +5.6 ps. Two trials after the release run (`runs/p11_release_1_1.rst`) found that neither a 40 ps setup margin nor balancing the decode's port registers gives these paths more room: the decode path's data delay grows 29.4 ps (3%) from global route to extraction, because its high-fanout nets route 10 to 15% longer than their global route, while the 1,821 nets of the 300 worst paths come out 11% below the estimate in all. Finding why those control-band nets route longer, or a setup margin of their own for the decode's paths, is the next step, and needs a new release run.
 - 1,498 hold buffers remain behind the ingress ports. The early clock that would cover the derate on a port path is bounded by the port skew window at SS.
 - The router does not route only what an ECO changed, so the ECO stage routes every net again whenever it changes anything (81 minutes in run p8; nothing to change in run p11).
 - The SRAM has a typical-only abstract view, so its timing at both corners, its power and its share of the IR drop are estimates. The Liberty views of the block leave out the 5% derates and give maximum clock-to-output only.
