@@ -15,7 +15,7 @@ With that, the pending list of checks that run p9 failed was removed (commit e38
 Run p11
 -------
 
-Run p11 was one ``make signoff SIGNOFF_FLAGS=--record`` at commit e38144e, in a fresh clone with an empty build folder and the lock beside it, started at 23:26:44 UTC on 2026-12-25 and ended at 01:49:03 UTC on 2026-12-26 with exit status 0, 2 h 22 min of wall time at about 22 GB peak (the detailed route). Its commit differs from run p10's in the stitching's own check of every logic input (which passed at both stitchings) and in documents and the pending list. At the same 8 threads it repeated run p10 stage by stage: the same hold pass counts (2,562 and 1,332 after the tree, none at global route), the same detailed-route violation counts pass by pass (17,935, 2,619, 1,939, 29, 7, 2, 2 and 0), and the same ECO stage result (``eco: worst setup 0.1 ps, worst hold 2.7 ps, 0 slew and 0 load misses``, nothing routed again). Its sign-off figures equal those that run p10's sign-off and its partial run gave.
+Run p11 was one ``make signoff SIGNOFF_FLAGS=--record`` at commit e38144e, in a fresh clone with an empty build folder and the lock beside it, started at 23:26:44 UTC on 2026-12-25 and ended at 01:49:03 UTC on 2026-12-26 with exit status 0, 2 h 22 min of wall time at about 22 GB peak (the detailed route). Its commit differs from run p10's in the stitching's own check of every logic input (which passed at both stitchings) and in documents and the pending list. At the same 8 threads it repeated run p10 stage by stage: the same hold pass counts (2,562 and 1,332 after the tree, none at global route), the same detailed-route violation counts pass by pass (17,935, 2,619, 1,939, 29, 7, 2, 2 and 0), and the same ECO stage result (``eco: worst setup 0.1 ps, worst hold 2.7 ps, 0 slew and 0 load misses``, nothing routed again). Its setup and hold slack at every corner, power, IR drop, wire length, port skew and clock slew equal those of run p10.
 
 Sign-off gave::
 
