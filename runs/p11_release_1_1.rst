@@ -119,85 +119,6 @@ What stayed thin
 
 Setup at SS is met by 0.1 ps. The worst paths run from the decode's port registers (``u_decode.port_tree[0]`` and ``[1]``, clocked early by design) through high-fanout buffer chains to ``u_decode.c2_bad`` and ``u_tracker.operand_tag``. ``make correlate`` on run p10 shows the decode's setup paths falling up to 31.3 ps below their global-route estimate and the tracker's up to 39.1 ps, against the flow's 30 ps setup margin, which is why the margin the flow left was consumed. Hold at FF is met by 2.7 ps, at the write data of column 4's SRAM; those inputs fell up to 18.8 ps below their estimate, against the 15 ps hold margin. Both are met at sign-off and the margins were not changed for the release run, so that it repeats run p10.
 
-CORR.. list-table::
-   :header-rows: 1
-
-   * - figure
-     - run p8
-     - run p11
-   * - hold buffers, SRAM inputs
-     - 489
-     - 215
-   * - hold buffers, ingress ports
-     - 2,863
-     - 1,498
-   * - hold buffers, scan shift
-     - 15,232
-     - 547
-   * - hold buffers, other
-     - 1,618
-     - 1,419
-   * - hold buffers in all (job's aim: at most 5,000)
-     - 20,202
-     - 3,679
-   * - utilization at placement, after the tree, after global route, after routing (job's aim: at most 54% after routing)
-     - 49.6%, 59.6%, 59.9%, 59.9%
-     - 49.7%, 53.6%, 53.8%, 53.8%
-   * - cells after routing (without taps, fillers and macros)
-     - 72,457
-     - 55,555
-   * - cell area (sign-off)
-     - 9,728.4 um2
-     - 8,498.0 um2
-   * - balanced register spread, SS and FF (aims 35 and 25 ps)
-     - 40.5 and 30.5 ps (all registers)
-     - 31.0 and 24.3 ps (9,482 registers, 361.7 to 392.7 and 218.8 to 243.1 ps)
-   * - group means of the balance, SS and FF
-     - 354.6 to 391.5 and 215.9 to 242.2 ps
-     - balanced groups 361.7 to 390.0 and 219.4 to 239.5 ps (252 groups), early groups 331.8 to 363.4 and 202.8 to 222.7 ps (39), groups at the mean 364.1 to 380.6 and 223.1 to 236.4 ps (16)
-   * - early registers, SS and FF
-     - none
-     - 2,082 registers, 331.8 to 365.1 and 202.3 to 223.4 ps, means 348.3 and 212.7 ps
-   * - register mean, ``clk`` and ``clk_axi``, SS
-     - 375.1 and 397.4 ps
-     - 372.1 and 376.6 ps
-   * - register mean, ``clk`` and ``clk_axi``, FF
-     - 230.4 and 230.4 ps
-     - 228.0 and 233.2 ps
-   * - port skew (limit 47.05 ps)
-     - 20.4 ps
-     - 40.3 ps
-   * - clock pin slew at TT (limit 60 ps)
-     - 36.7 ps
-     - 42.3 ps
-   * - setup slack, SS, TT and FF
-     - +18.5 ps at SS, +205.3 ps at FF
-     - +0.1, +157.5 and +215.8 ps
-   * - hold slack, FF, TT and SS
-     - +5.6 ps at FF, +19.1 ps at SS
-     - +2.7, +11.1 and +20.3 ps
-   * - shift setup at SS
-     - +4.59 ns
-     - +4.58 ns
-   * - SLVT share
-     - 1.49%
-     - 2.40%
-   * - power on the workload at TT (job's aim: at most 87.5 mW)
-     - 87.5 mW
-     - 86.4 mW (SRAMs 63.0 as stated, clock 7.5, registers 8.7, logic 7.1, leakage 1.1)
-   * - static IR drop, VDD and VSS
-     - 1.86% and 1.85%
-     - 1.86% and 1.85%
-   * - wire length
-     - 323,216 um
-     - 344,858 um
-   * - detailed route, ECO stage
-     - 73 and 81 minutes
-     - 69 minutes (run p10's log) and about 10 minutes, nothing routed again
-   * - release run, wall time
-     - 4 h 35 min, 25 GB peak
-     - 2 h 22 min, about 22 GB peak
-
 Trials after the release run: where the setup slack went
 --------------------------------------------------------
 
