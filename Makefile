@@ -32,9 +32,9 @@ FLOORPLAN_INPUTS = flow/floorplan.mk flow/rc.tcl flow/columns.tcl flow/checks.tc
 	flow/pre_floorplan.tcl flow/post_floorplan.tcl flow/scan_swap.tcl flow/macros.tcl \
 	flow/tapcell.tcl flow/pdn.tcl flow/post_pdn.tcl
 PLACE_INPUTS = flow/place.mk flow/pins.tcl flow/post_global_place.tcl flow/drive_limits.tcl \
-	flow/scan_chains.tcl flow/port_registers.tcl flow/post_detail_place.tcl
+	flow/scan_chains.tcl flow/port_registers.tcl flow/select_trees.tcl flow/post_detail_place.tcl
 CTS_INPUTS = flow/cts.mk flow/pre_cts.tcl flow/cts.tcl flow/clock_balance.tcl flow/port_registers.tcl \
-	flow/hold_repair.tcl flow/scan_chains.tcl
+	flow/hold_repair.tcl flow/scan_chains.tcl flow/margins.tcl
 ROUTE_INPUTS = flow/route.mk flow/pre_global_route.tcl flow/post_global_route.tcl flow/hold_repair.tcl
 FINAL_INPUTS = flow/final.mk flow/final_report.tcl
 

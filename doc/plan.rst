@@ -146,6 +146,8 @@ The strip is cut into eight columns of about 33 um, one for each 64-bit slice, w
 
 The macros stand in one row across the middle, in R0, so their pins face west toward their lanes. A macro with its halo of 2 um takes 12.4 um of a 32.8 um column, and the lane logic and the wires between north and south pass in the 20.4 um beside it and over it on M5 to M7. Each macro stands at the east end of its column, so its west-facing pins look into the lane logic. A macro spans 124.44 rows of 0.27 um, so its south edge sits on a row boundary and the partial row at its north edge is blocked.
 
+The decode's port registers select the tree table's entries, so ``port_tree`` fans out to up to 800 loads spread over about 120 um of the control band. Timing-driven placement and design repair buffer such a net as a chain that follows its Steiner tree. In run p11 the chain of ``port_tree[1]`` was six buffers deep, ran from the register at x = 146 um to 97, 87, 101, 110 and 129 um before it reached its loads at 114 to 130 um, and carried the block's worst setup path to ``c2_bad`` (470 ps of its 880 ps of data delay). Its nets of 20 to 24 loads also routed 27 to 44% of their length outside their global-route guides, on M4 to M6, where the guides had them on M2 and M3, which is where their delay grew from the estimate. The flow therefore takes these trees down ahead of detailed placement and builds them again. The loads are cut by halving along the wider side into groups of at most 20, each under a BUFx4f at its centre, the group buffers likewise into groups of six under BUFx6f and BUFx12f, and a BUFx12f beside the register drives the top level. Inverters among the loads hang on that buffer and get trees of their own, and a scan input stays on the register's output. The trees are three buffers deep for 400 loads.
+
 Power grid
 ~~~~~~~~~~
 
@@ -223,7 +225,43 @@ No lockup latch is used. Every step goes from a leaf to one at most a group spre
 Repair margins
 ~~~~~~~~~~~~~~
 
-The flow's repair works on estimated wires, and sign-off on the extracted layout. On the 100 worst endpoints of run p6, the routed slack fell below the estimate at global route by up to 29 ps in setup (the tree table paths of the decode) and by 3.5 to 13.1 ps in hold at FF (the SRAM write data, the scan inputs of the control). The repair therefore aims past the constraints by the largest gap seen, rounded up.
+The flow's repair works on estimated wires, and sign-off on the extracted layout. At global route the repair brings most endpoints to its margin and stops there, so any endpoint may sit at the margin when it is routed, and its routed slack is then the margin less its own fall. The margins are therefore set by path class, each at the block's slack target (15 ps of setup at SS, 5 ps of hold at FF) plus the largest fall of that class in ``make correlate`` on run p11, rounded up to the next whole ps. The fall is taken over the class's endpoints whose estimate lay within 10 ps of the margin that the repair aimed at, because those are the endpoints that the repair left at its margin. A class is named by the cells that capture it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check and class
+     - capture cells
+     - fall in run p11
+     - margin
+   * - setup, decode control
+     - ``u_decode``
+     - 31.3 ps (37 endpoints)
+     - 47 ps
+   * - setup, tracker
+     - ``u_tracker``
+     - 16.9 ps (152 endpoints)
+     - 32 ps
+   * - setup, the rest (SRAM inputs and ports included)
+     - every other
+     - 8.8 ps (53 endpoints), the SRAM inputs rose
+     - 24 ps
+   * - hold at FF, SRAM inputs
+     - the SRAMs
+     - 17.5 ps (319 endpoints), 18.8 ps at worst over the class
+     - 24 ps
+   * - hold at FF, ingress (``in_data`` to ``data_c1``)
+     - the ``data_c1`` registers
+     - 5.0 ps (326 endpoints), 4.9 ps mean rise
+     - 6 ps, against 11 ps derived
+   * - hold at FF, the rest (scan inputs included)
+     - every other
+     - 8.9 ps (1,997 endpoints), 11.8 ps on the scan inputs
+     - 14 ps
+
+The SRAM inputs' hold margin covers their worst fall over the whole class, because the write data of column 4 was the block's worst hold in run p11 (2.7 ps). Two classes keep a margin below the derived one, because the hold buffers that it costs would break the block's limits of 4,000 hold buffers and 54% utilization. The ingress paths rose by 4.9 ps on average once routed and their worst was 5.7 ps in run p11, at a margin of 6 ps, while 11 ps added about 400 hold buffers in a trial at global route (1,763 against 1,379 behind the ingress ports). The scan inputs share the margin of the data inputs of their flop, which a margin on the clock pin cannot tell apart, and 17 ps for every flop would have added hold buffers at about 2,700 endpoints of run p11. Endpoints of these classes that fall further are left to the ECO stage, which repairs the routed database wherever the extracted slack misses the targets (15 ps of setup, 5 ps of hold).
+
+Repair takes one setup and one hold margin. The rest's margins are those (``SETUP_SLACK_MARGIN`` and ``HOLD_SLACK_MARGIN``), and the capture clock pins of each other class carry the difference as clock uncertainty while the tree stage and global route repair. A pin's uncertainty replaces the clock's for both checks, so the pins get the constraints' 28 and 8 ps plus their class's difference, and they lose it again before the stage writes its constraints.
 
 .. list-table::
    :header-rows: 1
@@ -231,22 +269,13 @@ The flow's repair works on estimated wires, and sign-off on the extracted layout
    * - setting
      - value
      - reason
-   * - setup margin, every stage
-     - 30 ps
-     - routed setup up to 29 ps below the estimate
-   * - hold margin, after the tree and at global route
-     - 15 ps
-     - routed hold up to 13.1 ps below the estimate at FF in run p6, and up to 13.3 ps on the scan inputs and 14.4 ps on the SRAM inputs in run p8
-   * - hold margin of the ``in_data`` paths
-     - 6 ps
-     - routed hold of the 512 ``data_c1`` inputs at most 5.3 ps below the estimate at FF in run p8
    * - slew and load margins of design repair
      - 30% and 20%
-     - routed slew of long nets up to 50% over the estimate
+     - routed slew of long nets up to 50% over the estimate in run p6
    * - fanout limit of design repair (flow only)
      - 24
      - the slew misses of run p6 sat on nets of 55 to 103 loads
 
-Sign-off holds the Liberty's limits and knows nothing of the flow's fanout limit. The gaps of run p8 were taken over every endpoint of each class whose routed hold slack at FF was under 60 ps. The ``in_data`` margin is applied by a second phase of the repair. The first phase repairs every other path at 15 ps while a hold false path from ``in_data``, which only the repair's session sees, keeps those paths out, and the second phase takes the false path off and repairs at 6 ps. Each phase repeats after the tree and at global route until a pass adds no cell, because one pass leaves endpoints that a further pass still mends.
+Sign-off holds the Liberty's limits and knows nothing of the flow's fanout limit. The ``in_data`` margin is applied by a second phase of the repair. The first phase repairs every other path at its margin while a hold false path from ``in_data``, which only the repair's session sees, keeps those paths out, and the second phase takes the false path off and repairs at 6 ps. Each phase repeats after the tree and at global route until a pass adds no cell, because one pass leaves endpoints that a further pass still mends.
 
 The library's HB delay cells (HB1xp67 to HB4xp67) are not used. The platform's cell list bars them with every fractional-drive cell (the pattern ``*xp*``), which its first version gave as the pin access of cells below strength one and its present configuration as congestion. At an equal load of 2.9 fF at FF, HB1 gives 15.1 ps and HB2 21.2 ps against 17.7 ps for BUFx2, so only HB3 and HB4 would save cells. In a trial on run p8's tree, lifting the bar just before the hold repair gave the same number of hold buffers and placed no HB cell.

@@ -13,15 +13,18 @@ export RDU_EARLY_PS = 30 18
 # for the estimate of the clk tree's wire, see the clk_axi step of the hook
 export RDU_AXI_OFFSET_PS = -10 3
 
-# hold repair aims this far past the constraint (ps), which carries 8 ps of
-# hold uncertainty already: on the 100 worst hold endpoints of run p6 at the
-# fast corner, the routed slack fell 3.5 to 13.1 ps below the estimate at
-# global route (the SRAM write data 4.6 to 13.1), see the run record of the
-# correlation
-export HOLD_SLACK_MARGIN = 15
-# in_data paths to their capture registers, whose routed hold fell at most
-# 5.3 ps below the estimate in run p8
+# repair margins by path class past the constraints (ps), derived in the
+# plan from run p11's correlation: hold for every path not named below
+export HOLD_SLACK_MARGIN = 14
+# in_data paths to their capture registers
 export RDU_INGRESS_HOLD_MARGIN = 6
+# classes by the cells that capture them, as pattern and margin pairs: setup
+# of the decode and the tracker, hold of the sram inputs
+export RDU_SETUP_CLASSES = u_decode.* 47 u_tracker.* 32
+export RDU_HOLD_CLASSES = u_column_*.u_sram.u_macro 24
+# clock uncertainty of the constraints, setup and hold, which a class's pin
+# uncertainty replaces
+export RDU_CLOCK_UNCERTAINTY = 28 8
 
 # the sram clock buffers stand just outside the macro halo
 export RDU_MACRO_HALO = $(MACRO_PLACE_HALO)

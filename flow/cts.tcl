@@ -241,6 +241,8 @@ write_db $::env(RESULTS_DIR)/4_1_balanced.odb
 
 # slew, load and fanout first, on the tree's own wires, with the margins of
 # the flow configuration
+source $::env(RDU_FLOW)/margins.tcl
+margins_apply
 repair_design_helper
 
 # setup first, then hold in passes
@@ -263,3 +265,8 @@ foreach corner {slow fast} {
   report_check_types -scenes $corner -max_delay -min_delay -format slack_only
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# the same slacks without the class margins
+margins_remove
+report_worst_slack -max
+report_worst_slack -min

@@ -55,6 +55,7 @@ foreach inst [$block getInsts] {
 
 source $::env(FASTROUTE_TCL)
 source $::env(RDU_FLOW)/pre_global_route.tcl
+margins_remove
 global_route -start_incremental
 
 # repair would build trees from the global route and stopped on one of them
@@ -103,11 +104,14 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $out/7_eco_before.spef
 }
 
-# repair only where sign-off would fail
+# repair only where the block's slack targets would be missed
 # on run p6 this extraction read the same worst setup and hold as sign-off's
-# (-11.13 and -7.95 ps), so a layout that meets them here is left alone. Any
-# change routes every net again, which moves slack by a few ps, so a repair
-# aims 5 ps past the constraints, and hold repeats until a pass adds no cell.
+# (-11.13 and -7.95 ps), so a layout that meets the targets here is left
+# alone. Any change routes every net again, which moves slack by a few ps, so
+# a repair aims 5 ps past the targets, and hold repeats until a pass adds no
+# cell.
+set setup_target 15
+set hold_target 5
 set setup_worst [sta::worst_slack_cmd max]
 set hold_worst [sta::worst_slack_cmd min]
 set slew_misses [sta::max_slew_violation_count]
@@ -117,11 +121,13 @@ puts [format "eco: worst setup %.1f ps, worst hold %.1f ps, %d slew and %d load 
 if {$slew_misses > 0 || $cap_misses > 0} {
   repair_design
 }
-if {$setup_worst < 0 || $hold_worst < 0} {
-  repair_timing -setup_margin 5 -hold_margin 5 -max_buffer_percent 5 -verbose
+if {$setup_worst * 1e12 < $setup_target || $hold_worst * 1e12 < $hold_target} {
+  set setup_margin [expr {$setup_target + 5}]
+  set hold_margin [expr {$hold_target + 5}]
+  repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -max_buffer_percent 5 -verbose
   for {set pass 2} {$pass <= 4} {incr pass} {
     set cells [llength [$block getInsts]]
-    repair_timing -hold -setup_margin 5 -hold_margin 5 -max_buffer_percent 5 -verbose
+    repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin -max_buffer_percent 5 -verbose
     if {[llength [$block getInsts]] == $cells} {
       break
     }

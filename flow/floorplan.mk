@@ -12,8 +12,7 @@ export TAPCELL_TCL = $(RDU_FLOW)/tapcell.tcl
 export PDN_TCL = $(RDU_FLOW)/pdn.tcl
 export POST_PDN_TCL = $(RDU_FLOW)/post_pdn.tcl
 
-# setup repair aims this far past the constraint at every stage (ps): on the
-# 100 worst setup endpoints of run p6, the routed slack fell up to 29 ps below
-# the estimate at global route (u_decode's paths; 18 ps on u_tracker's), see
-# the run record of the correlation
-export SETUP_SLACK_MARGIN = 30
+# setup repair aims this far past the constraint at every stage (ps), for every
+# path outside the classes of the clock tree stage, derived in the plan from
+# run p11's correlation
+export SETUP_SLACK_MARGIN = 24

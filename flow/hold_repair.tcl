@@ -1,11 +1,10 @@
 # hold repair in passes at two margins
-# in run p8 the routed hold of the in_data capture registers fell at most
-# 5.3 ps below the estimate at global route, against 13.3 and 14.4 ps for the
-# scan inputs and the sram pins, so in_data paths aim RDU_INGRESS_HOLD_MARGIN
-# past the constraint and every other path HOLD_SLACK_MARGIN. The first
-# passes leave in_data out through a hold false path that only this session
-# sees, and the last passes take it in again. A phase repeats until a pass
-# adds no cell, because one pass leaves endpoints that a further pass mends.
+# in_data paths aim RDU_INGRESS_HOLD_MARGIN past the constraint and every other
+# path HOLD_SLACK_MARGIN, with the class margins of margins.tcl on top, see the
+# plan's repair margins. The first passes leave in_data out through a hold
+# false path that only this session sees, and the last passes take it in
+# again. A phase repeats until a pass adds no cell, because one pass leaves
+# endpoints that a further pass mends.
 proc hold_passes {label estimate after} {
   set block [ord::get_db_block]
   set ingress [get_ports in_data*]

@@ -4,6 +4,11 @@ export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 export POST_DETAIL_PLACE_TCL = $(RDU_FLOW)/post_detail_place.tcl
 
+# the select nets of the decode's port registers get trees of their own
+# before detailed placement, see the hook
+export PRE_DETAIL_PLACE_TCL = $(RDU_FLOW)/select_trees.tcl
+export RDU_SELECT_TREES = u_decode.port_*
+
 # design repair splits nets over the flow's fanout limit, and repairs slew
 # and load with margins: in run p6 the routed slew of long nets came out up
 # to 50% over the estimate of global route, where repair had met the limit

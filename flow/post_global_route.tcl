@@ -8,3 +8,8 @@ hold_passes grt -global_routing {
 report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# the same slacks without the class margins
+margins_remove
+report_worst_slack -max
+report_worst_slack -min

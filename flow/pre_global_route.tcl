@@ -4,3 +4,7 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -
 # the stock repair at global route leaves in_data hold to the hook after it,
 # which repairs it at its own margin and takes this false path off again
 set_false_path -hold -from [get_ports in_data*]
+
+# the stock repair after global route works to the class margins too
+source $::env(RDU_FLOW)/margins.tcl
+margins_apply

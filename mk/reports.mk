@@ -39,5 +39,5 @@ correlate:
 		CORR_SPEF_FAST=$(abspath $(REPORTS_SPEF))/FF.spef CORR_OUT=$(abspath $(REPORTS_WORK))/corr_final.txt \
 		RUN_SCRIPT=$(ROOT)/scripts/correlate.tcl RUN_LOG_NAME_STEM=corr_final > $(REPORTS_WORK)/corr_final.log 2>&1 & \
 	wait
-	python3 scripts/correlate_report.py $(REPORTS_WORK)/corr_grt.txt $(REPORTS_WORK)/corr_final.txt | \
+	python3 scripts/correlate_report.py $(REPORTS_WORK)/corr_grt.txt $(REPORTS_WORK)/corr_final.txt $(CORRELATE_AIMS) | \
 		tee $(REPORTS_DIR)/correlation.txt
