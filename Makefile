@@ -121,7 +121,8 @@ handoff: eco
 			> $(HANDOFF_WORK)/model_$$corner.log 2>&1 & \
 	done; wait
 	for corner in slow fast; do \
-		test -s $(HANDOFF)/rdu_$$corner.lib && test -s $(HANDOFF)/rdu_$$corner.spef || \
+		test -s $(HANDOFF)/rdu_$$corner.lib && test -s $(HANDOFF)/rdu_$${corner}_early.lib && \
+			test -s $(HANDOFF)/rdu_$$corner.spef || \
 			{ echo "handoff: no $$corner view, see $(HANDOFF_WORK)/model_$$corner.log"; exit 1; }; \
 	done
 	test -s $(HANDOFF)/rdu.lef

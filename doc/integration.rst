@@ -93,7 +93,7 @@ Hand-off views
    * - abstract
      - ``rdu.lef``
    * - timing
-     - ``rdu_slow.lib`` and ``rdu_fast.lib``, each written in a session of its own corner
+     - ``rdu_slow.lib`` and ``rdu_fast.lib`` (late), ``rdu_slow_early.lib`` and ``rdu_fast_early.lib`` (early), each corner written in a session of its own
    * - netlist
      - ``rdu.v``
    * - parasitics
@@ -105,9 +105,91 @@ Hand-off views
 
 The GDS contains no layout for the eight SRAMs. The platform ships no GDS for ``fakeregfile_128x64``, so each SRAM is a black box in the block's layout, and chip DRC and LVS must treat it as one.
 
-The Liberty views are written without the 5% on-chip variation derates of the constraints and with ideal edges at the pins, where sign-off drives every input with ``BUFx4_ASAP7_75t_L`` and loads every port with 6 fF. Chip timing must therefore apply its own derates to the block's arcs and take the slew of its own clock and data drivers into account. The clock-to-output figures are maximum delays, and the views have no separate minimum.
+Timing views
+~~~~~~~~~~~~
 
-``make handoff-compare`` checks the views against each other and against the database. On the views of run p11 it passes. The netlist, the LEF, both Liberty views and the database have the same 1,306 signal ports with the same directions, every LEF pin is on its planned edge, layer and span, both supply nets are on M9 alone and are supply pins in the Liberty views, and the obstructions cover every layer that the block uses (M1 to M9). At ``in_data[0]``, ``in_valid``, ``in_ready``, ``out_data[0]``, ``out_ready``, ``axi_wdata[0]`` and ``axi_rdata[0]`` the setup, hold and clock-to-output figures of both Liberty views agree with the block's own timing under the same conditions within 1.8 ps. Under the sign-off conditions the block's own figures are 7.5 to 74.1 ps above the Liberty figures at SS and 13.6 to 37.0 ps above them at FF, for the reasons above.
+Each corner has two Liberty views of the cell ``rdu``. The late view (library ``rdu_slow`` or ``rdu_fast``) holds the latest clock-to-output of every output, and the early view (``rdu_slow_early`` or ``rdu_fast_early``) the earliest. Both hold the same setup and hold constraints and the same clock pins. Chip timing reads the late view for max and the early view for min, in the session of that corner:
+
+.. code-block:: tcl
+
+   read_liberty -max rdu_fast.lib
+   read_liberty -min rdu_fast_early.lib
+
+One view cannot serve both checks, because the earliest clock-to-output lies well below the latest at every timed output. The latest path of ``out_data`` starts at the FIFO head pointer and passes the output multiplexer, while the earliest starts at a FIFO entry. The ready and valid outputs are latest from the reset synchronizer that gates them. The gaps below were measured on run p11's database, one corner a session, without derates, drive or port load.
+
+.. list-table:: Earliest clock-to-output below the latest, same transition, ps, run p11
+   :header-rows: 1
+
+   * - outputs
+     - SS
+     - FF
+   * - ``out_data[511:0]``
+     - 125.0 to 328.6
+     - 65.7 to 188.1
+   * - ``out_header`` (36 timed bits)
+     - 196.5 to 275.1
+     - 106.3 to 158.7
+   * - ``out_valid``
+     - 179.8 to 190.5
+     - 122.4 to 133.8
+   * - ``in_ready``
+     - 51.4 to 60.2
+     - 46.4 to 51.4
+   * - ``axi_awready``, ``axi_wready``, ``axi_bvalid``, ``axi_arready``, ``axi_rvalid``
+     - 92.3 to 158.2
+     - 47.0 to 88.3
+   * - ``axi_rdata[31:0]``, ``axi_rresp[1]``, ``axi_bresp[1]``
+     - 12.1 to 14.4
+     - 5.6 to 6.6
+   * - ``scan_out[15:0]``
+     - 11.6 to 27.1
+     - 5.4 to 15.0
+
+The other 30 outputs (``axi_bresp[0]``, ``axi_rresp[0]``, ``out_header[9:4]`` and ``out_header[63:42]``) are constant and have no arc in any view.
+
+The views see ideal edges at the pins, where sign-off drives every input with ``BUFx4_ASAP7_75t_L`` and loads every port with 6 fF, so chip timing must take the slew of its own clock and data drivers into account. The setup and hold constraints carry sign-off's on-chip variation derates (0.95 early and 1.05 late, as in ``rdu_func.sdc``), because the data and clock delays inside the block that make them up cannot be derated from outside. In run p11 the derates add 17.3 to 37.8 ps to a constraint at SS and 10.7 to 21.4 ps at FF. The clock-to-output arcs carry no derate, and chip timing must apply sign-off's derates to them in each corner's session:
+
+.. code-block:: tcl
+
+   set_timing_derate -cell_delay -early 0.95 [get_lib_cells rdu_*/rdu]
+   set_timing_derate -cell_delay -late 1.05 [get_lib_cells rdu_*/rdu]
+
+These commands override a chip-wide derate for the block's cell. A ``-cell_check`` derate must not reach the block's cell, since it would derate the constraints a second time. The clock pins carry the block's insertion delay as minimum and maximum clock tree paths, which OpenSTA takes out of the clock-to-output arcs while the chip's clocks are ideal, so the boundary must be timed with propagated clocks.
+
+The hand-off builds the views from OpenROAD's ``write_timing_model``, which gives the cell, its pins, the constraints and the clock pins. That command sets the derates aside and writes only the latest clock-to-output. It also indexes its output tables by the driver's whole load, the net inside the block included, while chip timing looks them up at the load outside the pin. In the same session the hand-off therefore times the block again. Each constraint is formed with and without the derates, and the difference is added to the model's figure after the figure without derates has been checked against it. The latest and earliest clock-to-output of every output are measured at each load of the output tables. The output slews are the model's, from the latest path. The views of release 1.1 were written by ``write_timing_model`` alone, so they have no early figures and no derate in the constraints, and at the 6 fF of the constraints their clock-to-output lies up to 23.8 ps below the block's own at SS (``out_header[38]``) and 12.2 ps at FF (``out_header[14]``).
+
+Hand-off comparison
+~~~~~~~~~~~~~~~~~~~
+
+``make handoff-compare`` checks the views against each other and against the database. The netlist, the LEF, the four Liberty views and the database must have the same 1,306 signal ports with the same directions. Every LEF pin must be on its planned edge, layer and span, both supply nets on M9 alone and supply pins in the Liberty views, and the obstructions must cover every layer that the block uses (M1 to M9). The two views of a corner must hold the same constraints.
+
+The timing figures are compared with the block's own timing under the views' conditions, which are the same database, parasitics, libraries and ``rdu_func.sdc`` without ``set_driving_cell``. Setup is taken from the late view and hold from the early view at ``in_data[0]``, ``in_valid``, ``out_ready`` and ``axi_wdata[0]``. The latest and earliest clock-to-output are compared at every output, from the late and the early view with the derates above applied, at the 6 fF of the constraints. The tolerance is 3 ps, below the smallest gap between the earliest and latest clock-to-output (5.4 ps at FF) and below the derates' share of any constraint (at least 10.7 ps). The same figures under ``rdu_func.sdc`` itself are reported beside them, and they differ from the views by the effect of the drive's slew.
+
+On views written from run p11's routed database by the hand-off, the comparison passes:
+
+.. list-table:: Hand-off comparison, views written from run p11's database
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - FF
+   * - setup and hold at the four inputs, block against view
+     - within 0.1 ps
+     - within 0.1 ps
+   * - latest clock-to-output at the 605 timed outputs, block against view
+     - within 0.06 ps
+     - within 0.03 ps
+   * - earliest clock-to-output at the 605 timed outputs, block against view
+     - within 0.06 ps
+     - within 0.03 ps
+   * - clock-to-output at ``in_ready``, ``out_data[0]`` and ``axi_rdata[0]`` under ``rdu_func.sdc``, above the view
+     - 16.1 to 35.2 ps
+     - 7.6 to 14.5 ps
+   * - setup and hold at the four inputs under ``rdu_func.sdc``, against the view
+     - -14.1 to +20.2 ps
+     - -5.0 to +7.4 ps
+
+A copy of the early FF view in which the earliest clock-to-output of ``out_data[0]`` and ``out_data[300]`` was moved 10 ps later fails the comparison at both outputs, 9.5 ps apart after the derate.
 
 Clocks
 ------

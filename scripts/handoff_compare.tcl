@@ -120,47 +120,57 @@ if {$step eq "timing"} {
   set_propagated_clock [all_clocks]
   read_spef -corner $corner $spef
 
-  # write_timing_model sets the derates aside, so the view's own conditions
-  # have none
-  if {$conditions eq "view"} {
-    set_timing_derate -early 1.0
-    set_timing_derate -late 1.0
-    set_timing_derate -cell_delay -early 1.0 [get_lib_cells */fakeregfile_128x64]
-    set_timing_derate -cell_delay -late 1.0 [get_lib_cells */fakeregfile_128x64]
-  }
-
   # each figure is formed as write_timing_model forms it, from the data delay
   # after the port, the capture clock delay and the library check, without
-  # uncertainty, so that it counts from the edge at the block's clock pin
+  # uncertainty, so that it counts from the edge at the block's clock pin, and
+  # a constraint is the worst over the port's endpoints
   set lines {}
   foreach name $named_ports {
     set port [get_ports -quiet $name]
     if {$port eq ""} { fail_now "timing $corner: no port $name in the database" }
-    if {[get_property $port direction] eq "input"} {
-      foreach {kind delay} {setup max hold min} {
-        set path [lindex [find_timing_paths -from $port -path_delay $delay] 0]
-        if {$path eq "" || !([$path is_check] || [$path is_gated_clock])} { fail_now "timing $corner: no $kind check from $name" }
+    if {[get_property $port direction] ne "input"} continue
+    foreach {kind delay} {setup max hold min} {
+      set worst ""
+      foreach path [find_timing_paths -from $port -path_delay $delay -group_path_count 100000] {
+        if {!([$path is_check] || [$path is_gated_clock])} continue
         set points [get_property $path points]
         set data [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
         set capture [expr {[$path target_clk_delay] * 1e12}]
         set check [expr {[$path margin] * 1e12}]
         set figure [expr {$kind eq "setup" ? $data - $capture + $check : $capture - $data + $check}]
-        lappend lines [list figure $name $kind [get_name [get_property $path endpoint_clock]] \
-          [format %.2f $figure] [get_full_name [get_property $path endpoint]]]
+        if {$worst eq "" || $figure > [lindex $worst 0]} {
+          set worst [list $figure [get_name [get_property $path endpoint_clock]] [get_full_name [get_property $path endpoint]]]
+        }
       }
-    } else {
-      set path [lindex [find_timing_paths -to $port -path_delay max] 0]
-      if {$path eq "" || ![$path is_output_delay]} { fail_now "timing $corner: no output path to $name" }
+      if {$worst eq ""} { fail_now "timing $corner: no $kind check from $name" }
+      lassign $worst figure clock endpoint
+      lappend lines [list figure $name $kind $clock [format %.2f $figure] $endpoint]
+    }
+  }
+
+  # latest and earliest clock to output at every output
+  foreach port [all_outputs] {
+    set name [get_full_name $port]
+    set load [expr {([sta::port_ext_pin_cap $port max] + [sta::port_ext_wire_cap $port max]) * 1e15}]
+    set timed 0
+    foreach {kind delay} {clock_to_output max clock_to_output_early min} {
+      set path [lindex [find_timing_paths -to $port -path_delay $delay] 0]
+      if {$path eq "" || ![$path is_output_delay]} continue
       if {![regexp {^\S+ \S+ \S+ (\S+) ([v^])} [[$path path] tag] -> clock mark]} {
         fail_now "timing $corner: cannot read the launch edge of the path to $name"
       }
       set edge [expr {[[sta::find_clock $clock] time [expr {$mark eq "^" ? "rise" : "fall"}]] * 1e12}]
       set arrival [get_property [lindex [get_property $path points] end] arrival]
-      set load [expr {([sta::port_ext_pin_cap $port max] + [sta::port_ext_wire_cap $port max]) * 1e15}]
-      lappend lines [list figure $name clock_to_output $clock [format %.2f [expr {$arrival - $edge}]] \
+      lappend lines [list figure $name $kind $clock [format %.2f [expr {$arrival - $edge}]] \
         [get_full_name [get_property $path startpoint]]]
-      lappend lines [list load $name [format %.3f $load]]
+      incr timed
     }
+    if {$timed == 0} {
+      lappend lines [list untimed $name]
+    } elseif {$timed == 1} {
+      fail_now "timing $corner: $name has a path of one kind only"
+    }
+    lappend lines [list load $name [format %.3f $load]]
   }
   write_result $result $lines
   puts "handoff_compare: $corner timing under $conditions conditions written to $result"
@@ -282,9 +292,13 @@ proc read_liberty_view {path} {
   return $pins
 }
 
+set libraries {}
 foreach corner {slow fast} {
-  set liberty($corner) [read_liberty_view [file join $handoff rdu_$corner.lib]]
-  if {[dict size $liberty($corner)] == 0} { fail_now "rdu_$corner.lib holds no pins" }
+  foreach {library stem} [list $corner rdu_$corner ${corner}_early rdu_${corner}_early] {
+    set liberty($library) [read_liberty_view [file join $handoff $stem.lib]]
+    if {[dict size $liberty($library)] == 0} { fail_now "$stem.lib holds no pins" }
+    lappend libraries $library
+  }
 }
 
 # database ports and layout facts
@@ -306,17 +320,17 @@ foreach line [read_result [file join $work database.txt]] {
 # port lists
 set views [list netlist $netlist_ports lef $lef_ports database $database_ports]
 set supplies [dict keys [dict filter $lef_pins script {pin fields} { expr {[dict get $fields use] in {POWER GROUND}} }]]
-foreach corner {slow fast} {
+foreach library $libraries {
   set ports [dict create]
-  dict for {pin fields} $liberty($corner) {
+  dict for {pin fields} $liberty($library) {
     if {[dict get $fields kind] ne "pin"} continue
     if {$pin in $supplies} {
-      error_line "$pin is a signal pin ([dict get $fields direction]) in rdu_$corner.lib and a supply pin in rdu.lef"
+      error_line "$pin is a signal pin ([dict get $fields direction]) in rdu_$library.lib and a supply pin in rdu.lef"
       continue
     }
     dict set ports $pin [dict get $fields direction]
   }
-  lappend views liberty_$corner $ports
+  lappend views liberty_$library $ports
 }
 set reference [dict get $views netlist]
 puts "port lists:"
@@ -326,7 +340,7 @@ foreach {view ports} $views {
   set turned [lmap name [dict keys $ports] {
     expr {[dict exists $reference $name] && [dict get $reference $name] ne [dict get $ports $name] ? $name : [continue]}
   }]
-  puts [format "  %-14s %5d ports, %d missing, %d extra, %d with another direction" \
+  puts [format "  %-18s %5d ports, %d missing, %d extra, %d with another direction" \
     $view [dict size $ports] [llength $missing] [llength $extra] [llength $turned]]
   foreach name [lrange $missing 0 9] { error_line "$name is in the netlist and not in $view" }
   foreach name [lrange $extra 0 9] { error_line "$name is in $view and not in the netlist" }
@@ -416,7 +430,8 @@ foreach layer [lsort -dictionary $used_layers] {
 }
 puts "obstructions on the layers in use (area as a share of the die): [join $covered {, }]"
 
-# worst of rise and fall, clock to output at the port load of the constraints
+# clock to output at the port load of the constraints, the latest of rise and
+# fall in the late view and the earliest in the early view
 proc table_at {index values load} {
   if {[llength $index] == 0} { return [lindex $values 0] }
   set last [expr {[llength $index] - 1}]
@@ -430,34 +445,45 @@ proc table_at {index values load} {
 }
 
 proc liberty_figure {pins port kind load} {
-  set types [dict get {setup {setup_rising} hold {hold_rising} clock_to_output {rising_edge}} $kind]
+  set type [dict get {setup setup_rising hold hold_rising clock_to_output rising_edge clock_to_output_early rising_edge} $kind]
   set found {}
   if {![dict exists $pins $port]} { return {} }
   foreach arc [dict get $pins $port arcs] {
-    if {[dict get $arc type] ni $types} continue
+    if {[dict get $arc type] ne $type} continue
     foreach value [dict get $arc values] {
       lassign $value table index numbers
       lappend found [list [table_at $index $numbers $load] [dict get $arc related]]
     }
   }
   if {[llength $found] == 0} { return {} }
-  return [lindex [lsort -real -decreasing -index 0 $found] 0]
+  set order [expr {$kind eq "clock_to_output_early" ? "-increasing" : "-decreasing"}]
+  return [lindex [lsort -real $order -index 0 $found] 0]
 }
 
-# The Liberty view is written by write_timing_model, which sets the SDC's 5%
-# derates and port loads aside, and the hand-off reads its constraints without
-# set_driving_cell, so the clock and data pins see ideal edges. The block's
-# own figure under rdu_func.sdc therefore lies above the view's by 5% of the
-# path's clock and data delay plus the effect of the drive's slew, which is
-# tens of ps at SS and close to the gap between a good view and a wrong one.
-# The check is made instead against the block's own timing under the view's
-# conditions, the same database, parasitics, libraries and rdu_func.sdc with
-# the drive removed and the derates at one, so only the view's rounding and
-# its linear interpolation of the output table at the port load remain. The
-# tolerance of 3 ps allows for those and stays well inside the gap between
-# the two corners at every named port.
+# both views of a corner carry the same constraints
+foreach corner {slow fast} {
+  dict for {pin fields} $liberty($corner) {
+    set constraints [lmap arc [dict get $fields arcs] { expr {[dict get $arc type] in {setup_rising hold_rising} ? $arc : [continue]} }]
+    set early_arcs [expr {[dict exists $liberty(${corner}_early) $pin] ? [dict get $liberty(${corner}_early) $pin arcs] : {}}]
+    set early_constraints [lmap arc $early_arcs { expr {[dict get $arc type] in {setup_rising hold_rising} ? $arc : [continue]} }]
+    if {$constraints ne $early_constraints} { error_line "$pin has other constraints in rdu_${corner}_early.lib than in rdu_$corner.lib" }
+  }
+}
+
+# The views are compared with the block's own timing under the conditions
+# they are written for: the same database, parasitics, libraries and
+# rdu_func.sdc with its derates, but without set_driving_cell, because the
+# views see ideal edges at the pins. The constraints carry the derates. The
+# clock-to-output arcs carry none and are scaled here by the figures that the
+# integration notes give chip timing for them. What remains is the views'
+# rounding and the linear interpolation of the output tables between their
+# loads, well under 1 ps. The tolerance of 3 ps allows for those. It is below
+# the smallest gap between the earliest and latest clock-to-output of any
+# output in run p11 (5.4 ps, at FF), so a late arc in the early view fails,
+# and below the derates' share of any constraint (10.7 ps or more).
 set tolerance 3.0
-set rows {}
+set library_of {setup {} hold _early clock_to_output {} clock_to_output_early _early}
+set derate {setup 1.0 hold 1.0 clock_to_output 1.05 clock_to_output_early 0.95}
 foreach corner {slow fast} {
   foreach conditions {signoff view} {
     foreach line [read_result [file join $work timing_${corner}_$conditions.txt]] {
@@ -466,6 +492,7 @@ foreach corner {slow fast} {
           lassign $line - port kind clock value point
           set block($corner,$conditions,$port,$kind) [list $value $clock $point]
         }
+        untimed { set untimed($corner,$conditions,[lindex $line 1]) 1 }
         load { set load($corner,$conditions,[lindex $line 1]) [lindex $line 2] }
         default { fail_now "timing_${corner}_$conditions.txt: cannot read '$line'" }
       }
@@ -473,13 +500,23 @@ foreach corner {slow fast} {
   }
 }
 
+# a view's figure, after the derate that chip timing applies to it
+proc view_figure {corner port kind} {
+  set library $corner[dict get $::library_of $kind]
+  set port_load [expr {[info exists ::load($corner,view,$port)] ? $::load($corner,view,$port) : 0.0}]
+  set figure [liberty_figure $::liberty($library) $port $kind $port_load]
+  if {$figure eq ""} { return {} }
+  return [list [expr {[lindex $figure 0] * [dict get $::derate $kind]}] [lindex $figure 1] rdu_$library.lib]
+}
+
 puts ""
-puts "port timing in ps, at the clock pin, without uncertainty (view: the block under the view's conditions)"
-puts [format "%-13s %-6s %-16s %-8s %9s %9s %9s %7s %9s  %s" port corner figure clock liberty view signoff "view-lib" "signoff-lib" result]
+puts "port timing in ps, at the clock pin, without uncertainty (liberty: the view after the derate of chip timing,"
+puts "view: the block under the view's conditions, signoff: the block under rdu_func.sdc)"
+puts [format "%-13s %-6s %-22s %-8s %9s %9s %9s %7s %9s  %s" port corner figure clock liberty view signoff "view-lib" "signoff-lib" result]
 foreach port $named_ports {
   foreach corner {slow fast} {
     set direction [expr {[dict exists $netlist_ports $port] ? [dict get $netlist_ports $port] : "missing"}]
-    set kinds [expr {$direction eq "output" ? {clock_to_output} : {setup hold}}]
+    set kinds [expr {$direction eq "output" ? {clock_to_output clock_to_output_early} : {setup hold}}]
     foreach kind $kinds {
       foreach conditions {signoff view} {
         if {![info exists block($corner,$conditions,$port,$kind)]} {
@@ -488,28 +525,76 @@ foreach port $named_ports {
       }
       lassign $block($corner,view,$port,$kind) view_value clock
       set signoff_value [lindex $block($corner,signoff,$port,$kind) 0]
-      set port_load [expr {[info exists load($corner,signoff,$port)] ? $load($corner,signoff,$port) : 0.0}]
-      set figure [liberty_figure $liberty($corner) $port $kind $port_load]
+      set figure [view_figure $corner $port $kind]
       if {$figure eq ""} {
-        error_line "rdu_$corner.lib has no $kind arc at $port"
-        puts [format "%-13s %-6s %-16s %-8s %9s %9.1f %9.1f %7s %9s  %s" $port $corner $kind $clock - $view_value $signoff_value - - FAIL]
+        error_line "rdu_$corner[dict get $library_of $kind].lib has no $kind arc at $port"
+        puts [format "%-13s %-6s %-22s %-8s %9s %9.1f %9.1f %7s %9s  %s" $port $corner $kind $clock - $view_value $signoff_value - - FAIL]
         continue
       }
-      lassign $figure liberty_value related
+      lassign $figure liberty_value related file
       set result pass
       if {$related ne $clock} {
         set result FAIL
-        error_line "$port $kind at $corner: rdu_$corner.lib relates it to $related, the block to $clock"
+        error_line "$port $kind at $corner: $file relates it to $related, the block to $clock"
       }
       if {abs($view_value - $liberty_value) > $tolerance} {
         set result FAIL
-        error_line [format "%s %s at %s: rdu_%s.lib %.1f ps, the block %.1f ps, %.1f ps apart (tolerance %.0f ps)" \
-          $port $kind $corner $corner $liberty_value $view_value [expr {$view_value - $liberty_value}] $tolerance]
+        error_line [format "%s %s at %s: %s %.1f ps, the block %.1f ps, %.1f ps apart (tolerance %.0f ps)" \
+          $port $kind $corner $file $liberty_value $view_value [expr {$view_value - $liberty_value}] $tolerance]
       }
-      puts [format "%-13s %-6s %-16s %-8s %9.1f %9.1f %9.1f %7.1f %9.1f  %s" $port $corner $kind $clock \
+      puts [format "%-13s %-6s %-22s %-8s %9.1f %9.1f %9.1f %7.1f %9.1f  %s" $port $corner $kind $clock \
         $liberty_value $view_value $signoff_value [expr {$view_value - $liberty_value}] \
         [expr {$signoff_value - $liberty_value}] $result]
     }
+  }
+}
+
+# every output
+puts ""
+puts "clock to output at every output, the block under the view's conditions against the view after its derate"
+puts [format "%-6s %-22s %6s %8s %10s  %-16s %s" corner figure ports untimed worst port result]
+foreach corner {slow fast} {
+  foreach kind {clock_to_output clock_to_output_early} {
+    set checked 0
+    set constant 0
+    set failed 0
+    set worst {0.0 -}
+    dict for {port direction} $netlist_ports {
+      if {$direction ne "output"} continue
+      set figure [view_figure $corner $port $kind]
+      if {[info exists untimed($corner,view,$port)]} {
+        incr constant
+        if {$figure ne ""} {
+          incr failed
+          error_line "$port is untimed in the block and has a $kind arc in [lindex $figure 2]"
+        }
+        continue
+      }
+      if {![info exists block($corner,view,$port,$kind)]} {
+        fail_now "timing_${corner}_view.txt has no $kind figure for $port"
+      }
+      incr checked
+      lassign $block($corner,view,$port,$kind) view_value clock
+      if {$figure eq ""} {
+        incr failed
+        error_line "rdu_$corner[dict get $library_of $kind].lib has no $kind arc at $port"
+        continue
+      }
+      lassign $figure liberty_value related file
+      set difference [expr {$view_value - $liberty_value}]
+      if {abs($difference) > abs([lindex $worst 0])} { set worst [list $difference $port] }
+      if {$related ne $clock || abs($difference) > $tolerance} {
+        incr failed
+        if {$failed <= 10} {
+          error_line [format "%s %s at %s: %s %.1f ps (%s), the block %.1f ps (%s), %.1f ps apart (tolerance %.0f ps)" \
+            $port $kind $corner $file $liberty_value $related $view_value $clock $difference $tolerance]
+        }
+      }
+    }
+    if {$failed > 10} { error_line "$kind at $corner: [expr {$failed - 10}] more outputs fail" }
+    if {$checked == 0} { error_line "$kind at $corner: no output is timed" }
+    puts [format "%-6s %-22s %6d %8d %10.2f  %-16s %s" $corner $kind $checked $constant {*}$worst \
+      [expr {$failed > 0 ? "FAIL" : "pass"}]]
   }
 }
 
