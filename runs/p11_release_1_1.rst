@@ -28,7 +28,7 @@ with lock passing against the lock beside the clone, and ``runs/signoff.csv`` wr
     PASS check_vt: SLVT share 2.40% is within the limit of 32%
     PASS check_floorplan: every floorplan and scan item is met
 
-On its database and sign-off extraction, after the run: ``make handoff-compare`` gave ``HANDOFF COMPARE PASS`` (the views agree with the block's own timing under the view's conditions within 1.8 ps), ``make integration-figures FIGURES_RUN=p11`` regenerated the integration notes' figures, and ``make picture`` drew ``rdu_layout.png`` from the ECO stage's database.
+On its database and sign-off extraction, after the run: ``make handoff-compare`` gave ``HANDOFF COMPARE PASS`` (the views agreed with the block's own timing under the view's conditions within 1.8 ps at the seven ports that the comparison then named, see the correction below), ``make integration-figures FIGURES_RUN=p11`` regenerated the integration notes' figures, and ``make picture`` drew ``rdu_layout.png`` from the ECO stage's database.
 
 Against run p8 (release 1.0)
 ----------------------------
@@ -153,3 +153,8 @@ Neither gives the paths more room. With a margin of 40 ps the repair stops short
 The same path was then timed at SS on run p11's global route (its estimate) and on the routed database with sign-off's extraction, both with the flow's constraints. The two clock arrivals moved together: the launch came 34.5 ps earlier once routed and the capture 33.8 ps earlier, and the common-path credit fell by 3.3 ps. The data path grew by 29.4 ps, from 879.8 to 909.2 ps, and the growth lies on the stages that drive many loads: the inverter and buffer chain that spreads ``port_tree[1]`` to 22, 19, 24 and 24 loads gained 4.9, 8.5 and 2.7 ps on three of its stages, and the next gates gained 6.2, 6.5 and 3.7 ps, as their input wires and loads grew (for example 9.6 to 11.5 fF). So the global-route estimate reads about 3% short on this path, which the 30 ps margin only just covers on a path of 880 ps.
 
 The nets' wire capacitance was then read on both databases (``report_net`` at SS) for the 1,821 nets of the 300 worst setup paths at global route. Routed, their wire capacitance was 11% below the estimate in all, and 2 to 7% below it on the 243 nets that the estimate put at 5 fF or more. The decode path's own nets went the other way: ``net7202`` (19 loads) from 10.9 to 12.5 fF, ``net8248`` (24 loads) from 10.2 to 11.5 fF and ``_21708_`` (22 loads) from 18.4 to 20.2 fF. The estimate is therefore not short in general, and scaling every layer's resistance and capacitance would make most paths more pessimistic without reaching these. The next step is to find why these nets of the control band route 10 to 15% longer than their global route, or to give the decode's paths a setup margin of their own; either needs a new release run to be signed off.
+
+Correction: the hand-off views
+------------------------------
+
+The comparison of release 1.1 named seven ports. Run again over every output of run p11's own views, at the constraints' 6 fF port load and with one corner loaded, the latest clock-to-output of ``rdu_slow.lib`` lies up to 23.8 ps before the block's own figure (``out_header[38]``), and by more than 3 ps at 174 of the 605 timed outputs; at FF up to 12.2 ps (``out_header[14]``, 92 outputs). ``write_timing_model`` indexes its output tables by the driver's whole load, the net inside the block included, while chip timing looks them up at the load outside the pin, so release 1.1's views are optimistic at the outputs by that much. The views also give no earliest clock-to-output, which a chip's hold check at the boundary needs. Release 1.2 measures both again at each load of the tables, and ``make handoff-compare`` checks every output.
