@@ -28,7 +28,7 @@ The routed wires of the chain were read against their global-route guides with `
     fanout8281                         net8280         62.9     27.9  M2:13.0/1.1 M3:23.0/5.6 M4:24.1/18.4 M5:2.5/2.5 M6:0.2/0.2
     fanout8249                         net8248         58.2     20.7  M2:15.4/2.1 M3:29.4/5.2 M4:8.8/8.8 M5:0.9/0.9 M6:3.6/3.6
 
-The nets of 20 to 24 loads left their guides for 16 to 44% of their routed length, nearly all of it on M4 to M6, where their guides lay on M1 to M3 (two of them had no M4 guide at all). The net of five loads (``net7201``) kept to its guides. Across the block, nets of 15 or more pins routed 18.5% of their length outside their guides in the control band and 20.6% in the columns, against 8 to 12% for nets of up to 14 pins. So the detailed router finds no room on M2 and M3 for the many pin connections that the global route planned there, lifts parts of these nets to M4 and above, and their wires grow beyond the estimate, while the long nets of few pins come out shorter than their guides. That is why the chain's nets gained 10 to 15% of wire capacitance from global route to extraction while the 1,821 nets of the 300 worst paths lost 11% in all. ``p11_decode_nets.png`` shows the chain's nets: guides hatched, wires coloured by layer (M2 blue, M3 green, M4 orange, M5 red, M6 magenta).
+The nets of 20 to 24 loads left their guides for 16 to 44% of their routed length, nearly all of it on M4 to M6, where their guides lay mostly on M1 to M3 (``net8248`` had no guide above M3 at all). The net of five loads (``net7201``) kept to its guides. Across the block, nets of 15 or more pins routed 18.5% of their length outside their guides in the control band and 20.6% in the columns, against 8 to 12% for nets of up to 14 pins. So the detailed router finds no room on M2 and M3 for the many pin connections that the global route planned there, lifts parts of these nets to M4 and above, and their wires grow beyond the estimate, while the long nets of few pins come out shorter than their guides. That is why the chain's nets gained 10 to 15% of wire capacitance from global route to extraction while the 1,821 nets of the 300 worst paths lost 11% in all. ``p11_decode_nets.png`` shows the chain's nets: guides hatched, wires coloured by layer (M2 blue, M3 green, M4 orange, M5 red, M6 magenta).
 
 .. image:: p11_decode_nets.png
 
@@ -119,7 +119,7 @@ Each trial ran from run p11's database at 8 threads in a folder of its own, and 
 
 In trial t1 the new trees alone moved the worst path elsewhere. The tree that the builder made on the new placement came out differently, and with the margins of release 1.1 the clock gate enables of the column pipeline and the tracker's slots stayed at +9 to +20 ps after the repair. Its hold buffers rose by 396: 189 more at the SRAM inputs, 298 more on other paths and 119 fewer behind the ingress ports. Most of the others serve the column pipeline's copies from one stage to the next (63 endpoints each of ``u_column_2.data_c3`` and ``u_column_5.data_c4``, against 59 of ``u_column_5.data_c3`` and 17 of ``u_column_3.data_c3`` in run p11), where the balance of the early groups came out differently. None serve the decode's paths. Trial t2 was t3 with the margin fault described above. Trial t3 met every class margin at global route, but with 4,187 hold buffers and 54.2%. The 4.0 ps of ingress margin that it added over run p12 cost 230 hold buffers and 21 um2.
 
-The stock power recovery at global route (``RECOVER_POWER``) stops at once::
+Trial t4 tried power recovery for the area. The stock one at global route (``RECOVER_POWER``) stops at once::
 
     [ERROR STA-0103] -scene keyword required with multi-scene analysis.
 
