@@ -85,10 +85,10 @@ final: route
 gds: final
 	@$(call stage,gds,$(final_key),6_final.gds,do-gds,$(DONT_USE))
 
-# timing repair on the routed database, then the final report and the
-# stream-out again on the repaired database, which the hand-off views and
-# sign-off take
-ECO_INPUTS = flow/eco.tcl
+# the clock trim and timing repair on the routed database, then the final
+# report and the stream-out again on the repaired database, which the
+# hand-off views and sign-off take
+ECO_INPUTS = flow/eco.tcl flow/eco_trim.tcl flow/clock_trim.tcl
 eco_key := $(call key,$(ECO_INPUTS),$(final_key))
 ECO_RESULTS = $(BUILD)/results/asap7/rdu/eco
 
@@ -97,6 +97,8 @@ eco: gds
 		echo "eco is up to date"; \
 	else \
 		rm -f $(STAMPS)/eco && rm -rf $(ECO_RESULTS) && mkdir -p $(ECO_RESULTS) && \
+		$(ORFS) DONT_USE_CELLS="$(DONT_USE)" ECO_DIR=$(abspath $(ECO_RESULTS)) \
+			RUN_SCRIPT=$(ROOT)/flow/eco_trim.tcl RUN_LOG_NAME_STEM=7_trim run && \
 		$(ORFS) DONT_USE_CELLS="$(DONT_USE)" ECO_DIR=$(abspath $(ECO_RESULTS)) \
 			RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco run && \
 		$(ORFS) DONT_USE_CELLS="$(DONT_USE)" FLOW_VARIANT=eco do-6_report do-gds && \

@@ -18,6 +18,16 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# the clock trim's swaps to slvt, found on the same wires by flow/eco_trim.tcl
+proc trim_swap {name from to} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL" || [[$inst getMaster] getName] ne $from} {
+    error "eco: the trim's cell $name is not a $from"
+  }
+  $inst swapMaster [[ord::get_db] findMaster $to]
+}
+source $out/7_trim_swaps.tcl
+
 # the routed layout as loaded, because extraction drops the router's patch
 # wires from the database in memory
 write_db $out/7_eco_routed.odb
