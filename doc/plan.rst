@@ -162,6 +162,8 @@ The ``clk`` tree is built by the tree builder with BUFx12 buffers and routed on 
 
 After the tree is built, every clock gate, every leaf buffer of the free tree and every SRAM clock buffer forms a group, and each group gets delay buffers ahead of its clock input until it is as near its target at SS and at FF as whole buffers allow. The buffers are BUFx4 and BUFx2, about 23 and 18 ps at SS and 13.5 and 10 ps at FF. For each group the flow chooses the counts that make the larger of the two residues smallest, with the FF residue weighted by 35/25, the ratio of the spread aims at the two corners. It then measures the buffers' delays from what they gave and repeats. The target of a balanced group is the latest balanced group at each corner. Because a buffer's delay falls more from SS to FF than a wire's, a group with much padding would come out early at FF if it were padded for SS alone, so the choice at both corners is what keeps the groups together at FF. The spread aims, 35 ps at SS and 25 ps at FF, apply to the balanced registers. The early groups below are reported apart.
 
+The balance works on wires estimated from placement, and the routed tree moves its groups against that estimate, mostly on the tree's nets above the groups and more in the north half of the strip. In run p12 the groups' means moved by -19 to +5 ps at SS and by -4 to +13 ps at FF from the balance's last estimate to sign-off, which left the balanced registers 41.4 ps apart at SS and 29.2 ps at FF. The ECO stage therefore trims the routed tree before its repair. On the extracted layout, a balanced group whose latest register lies more than 31 ps (SS) or 22 ps (FF) after the earliest balanced register has one of its own cells swapped from LVT to SLVT, and the arrivals are measured again, for up to 12 rounds. A group's own cells are its padding, its gate or leaf buffer and the buffers under the gate, taken from the top down. The SLVT cell has the footprint and pins of the LVT one, so no wire changes. A swap moves its registers by up to about 6 ps at SS and 3 ps at FF, so a cell is left alone where one of its registers lies within those figures of the earliest, or where one of them, or the gate's enable under a cell at or above the gate, has less setup slack than the 20 ps that the ECO's repair aims at (the 15 ps target and 5 ps for the reroute), because an earlier capture clock takes its time from the path into that register. A register that a swap takes under that aim goes to the repair, which follows the trim, and so do the hold misses of paths launched from a trimmed group. The trim only makes groups earlier, so it cannot raise an early outlier, and it reports the registers that it leaves past its aims and the move of the mean register arrival. The ECO then reads the constraints again, so that its repair counts the port delays from the mean of the trimmed tree, as sign-off does. The 4 and 3 ps left below the spread targets cover the reroute of the repair and sign-off's own extraction, which moved run p12's spread by 0.8 and 0.5 ps.
+
 Each SRAM's clock pins take a buffer of their own, placed beside the pins just outside the halo. Its input joins the net of the nearest buffer input of the register tree, at whatever level, so that no leaf carries the macro. Where no such input lies within 15 um, the nearest clock input of the tree that feeds the clock gates is taken, a gate's or a buffer's, which is about 130 ps earlier, and the padding beside the macro makes up the difference. In run p8 column 7's macro was clocked from a leaf 40 um away. The SRAMs are early groups, with the column pipeline that feeds them (see below). The macro needs 50 ps of setup and 50 ps of hold at its inputs and gives read data 218 ps after its clock (240 ps with the derate). The write data comes from the lane adders, whose lowest sum bits are one XOR from the fourth pipeline stage, so a macro clocked later than that stage would need hold padding on those bits. An earlier macro clock also sends the read data earlier into a read path of about 680 ps, and only the macro's input setup pays for it, from the issue stage's address and the column control, whose worst slack was 115 ps at SS in run p6.
 
 The ``clk_axi`` tree is short and mostly cells, so it gets a chain of buffers at its root, counted to leave the smaller weighted residue at SS and at FF against the mean of ``clk``. Much of the ``clk`` insertion is wire, so it falls from SS to FF by less than an LVT buffer's delay, and an LVT chain level with ``clk`` at SS comes out about 20 ps early at FF. The chain therefore mixes SLVT BUFx4, whose delay falls less from SS to FF, with LVT BUFx4, and the two counts are chosen to meet both corners. It aims 10 ps before the estimated ``clk`` mean at SS and 3 ps after it at FF, which are the errors of the M6 estimate above, because the chain itself is estimated well. In run p8, balanced at SS alone on the M5 estimate, ``clk_axi`` arrived 22 ps after ``clk`` at SS once routed.

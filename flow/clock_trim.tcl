@@ -1,7 +1,7 @@
 # late clock groups swapped to slvt on the routed tree
 #
 # The balance pads each group on wires estimated from placement, and the
-# routed tree then moves the groups by -19 to +3 ps at SS and -4 to +12 ps at
+# routed tree then moves the groups by -19 to +5 ps at SS and -4 to +13 ps at
 # FF against that estimate (run p12, mostly on the tree nets above the groups,
 # later in the north half), which left the balanced registers 41.4 ps apart
 # at SS and 29.2 ps at FF. Here, on the extraction, a group whose latest
@@ -85,7 +85,7 @@ proc trim_chains {} {
       set cells [linsert $cells 0 $driver]
       set input [$driver findITerm A]
     }
-    dict set chains $pin [list $group $cells]
+    dict set chains $pin [list $group $cells $gate]
   }
   return $chains
 }
@@ -122,9 +122,9 @@ proc trim_report {label low high} {
 }
 
 # worst setup slack at a register's data inputs, in ps
-proc trim_setup_slack {pin} {
+proc trim_setup_slack {instance} {
   set worst 1e9
-  foreach input [get_pins -of_objects [$pin instance] -filter "direction == input"] {
+  foreach input [get_pins -of_objects $instance -filter "direction == input"] {
     if {[get_property $input lib_pin_name] eq "CLK"} continue
     set slack [get_property $input slack_max]
     if {[string is double -strict $slack]} {
@@ -145,13 +145,23 @@ proc clock_trim {aims guard floor} {
   lassign [trim_spread $chains] arrivals low high
   trim_report "before" $low $high
 
-  # registers under each group cell
+  # registers under each group cell, and the gate under a cell at or above it
   set below [dict create]
+  set gate_below [dict create]
   dict for {pin entry} $chains {
-    foreach cell [lindex $entry 1] {
+    lassign $entry group cells gate
+    set above 1
+    foreach cell $cells {
       dict lappend below [$cell getName] $pin
+      if {$above && $gate ne ""} {
+        dict set gate_below [$cell getName] [get_cells [$gate getName]]
+      }
+      if {$cell eq $gate} {
+        set above 0
+      }
     }
   }
+  set mean_before [lindex [::clock_arrival::measure clk] 2]
 
   for {set round 0} {$round < 12} {incr round} {
     set limit [dict create]
@@ -179,8 +189,12 @@ proc clock_trim {aims guard floor} {
           }
         }
         if {!$clear} continue
-        foreach register [dict get $below [$cell getName]] {
-          if {[trim_setup_slack $register] < $floor} {
+        set endpoints [lmap register [dict get $below [$cell getName]] { $register instance }]
+        if {[dict exists $gate_below [$cell getName]]} {
+          lappend endpoints [dict get $gate_below [$cell getName]]
+        }
+        foreach endpoint [lsort -unique $endpoints] {
+          if {[trim_setup_slack $endpoint] < $floor} {
             set clear 0
             break
           }
@@ -198,5 +212,20 @@ proc clock_trim {aims guard floor} {
       break
     }
   }
-  puts "trim: [dict size $::trim_swapped] cells swapped to slvt in all"
+  set mean_after [lindex [::clock_arrival::measure clk] 2]
+  puts [format "trim: %d cells swapped to slvt in all, mean register arrival of clk moved by %.1f ps at SS and %.1f ps at FF" \
+    [dict size $::trim_swapped] [expr {([dict get $mean_after slow] - [dict get $mean_before slow]) * 1e12}] \
+    [expr {([dict get $mean_after fast] - [dict get $mean_before fast]) * 1e12}]]
+  set late 0
+  dict for {pin entry} $chains {
+    foreach corner {slow fast} aim $aims {
+      if {[dict get $arrivals $pin $corner] > [dict get $low $corner] + $aim * 1e-12} {
+        incr late
+        break
+      }
+    }
+  }
+  if {$late > 0} {
+    puts "trim: $late balanced registers left past the aims"
+  }
 }

@@ -40,6 +40,14 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $out/7_eco_before.spef
 }
 
+# the constraints again, so that the port delays count from the mean arrival
+# on the extracted tree, as at sign-off, and the parasitics again, without
+# which the port loads are not timed
+read_sdc $::env(RDU_SDC)
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $out/7_eco_before.spef
+}
+
 proc eco_report {stage} {
   puts "eco: $stage"
   report_worst_slack -max

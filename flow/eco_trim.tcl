@@ -14,6 +14,14 @@ write_spef $out/7_trim.spef
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $out/7_trim.spef
 }
+
+# the constraints again, so that the port delays count from the mean arrival
+# on the extracted tree, as at sign-off, and the parasitics again, without
+# which the port loads are not timed
+read_sdc $::env(RDU_SDC)
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $out/7_trim.spef
+}
 source /opt/signoff/sdc.tcl
 source $::env(RDU_FLOW)/clock_trim.tcl
 
