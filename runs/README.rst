@@ -137,11 +137,21 @@ Every run is at ``CHILDREN`` = 32 with 8 threads, timed at SS with the flow SDC 
      - 0 after detailed route, and 0 after the ECO stage's repair and route; sign-off DRC, LVS and routing pass
      - 8,571 (design area 10,912 with macros, 54.1%)
      - ``p12_release_1_2.rst``
+   * - p13
+     - 0881026 (RTL), 81f95c1 (flow), release 1.3
+     - ``make signoff`` in a fresh clone: SIGNOFF PASS, the floorplan check failed on utilization (54.1%)
+     - +19.8 (sign-off, SS)
+     - 0
+     - +5.7 at FF
+     - 0
+     - 0 after detailed route, and 0 after the ECO stage's repair and route; sign-off DRC, LVS and routing pass
+     - 8,571 (design area 10,912 with macros, 54.1%)
+     - ``p13_release_1_3.rst``
 
 From p5 on, WNS, TNS and hold are sign-off's figures on the routed database, with parasitics extracted from the layout. Hold and DRC are not measured before the clock tree and routing. Detailed routing of p4 was stopped in its fifth pass with 5,492 violations, all of them at the SRAM pin edges, which run p5 cured by putting the pins on the routing tracks.
 
-The trials t1 to t4 of release 1.2 ran the tree stage and global route from run p11's database, and their figures are in ``p12_release_1_2.rst``.
+The trials t1 to t4 of release 1.2 ran the tree stage and global route from run p11's database, and their figures are in ``p12_release_1_2.rst``. Trial t6 ran the first version of the clock trim through the ECO stage on a copy of run p12's database and was stopped in its detailed route (``p13_release_1_3.rst``).
 
-``signoff.csv`` holds sign-off's main figures of run p12 (release 1.2), written by ``make signoff SIGNOFF_FLAGS=--record``. Sign-off's record check compares later runs with it.
+``signoff.csv`` holds sign-off's main figures of run p13 (release 1.3), written by ``make signoff SIGNOFF_FLAGS=--record``. Sign-off's record check compares later runs with it.
 
 The bench's own record is ``bench_weak_spots.rst``.

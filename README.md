@@ -2,32 +2,34 @@
 
 Martos-RDU is the in-network reduction unit of one 400G port of a 25.6 Tb/s switch. It adds the INT32 vectors that the children of a reduction tree send, discards retransmitted, stale and early contributions, and sends each sum once toward the parent, or toward the children where the tree is rooted here. It is hardened in ASAP7 as one flat macro, `rdu`, for 1.0625 GHz (941 ps) at SS (0.63 V, 100 C), with eight `fakeregfile_128x64` SRAMs holding 32 slots of four 512-bit beats.
 
-![routed layout, run p12](runs/rdu_layout.png)
+![routed layout, run p13](runs/rdu_layout.png)
 
-The picture is the layout of run p12 (grey SRAMs, blue flops, green logic, orange buffers, magenta clock gates, red taps, dark grey fillers), drawn by `make picture` from the ECO stage's database.
+The picture is the layout of run p13 (grey SRAMs, blue flops, green logic, orange buffers, magenta clock gates, red taps, dark grey fillers), drawn by `make picture` from the ECO stage's database.
 
-**Release 1.2 passes sign-off but is not signed off.** It is commit b2549d1, built as run p12: one uninterrupted `make signoff SIGNOFF_FLAGS=--record` in a fresh clone with an empty build folder and the lock folder beside it, from 04:53:43 to 08:53:30 UTC on 2026-12-26. It gives `SIGNOFF PASS rdu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record`, with the lock check passing, and the scan shift simulation, the four-state simulation and the SLVT share pass, but the project's floorplan check fails on utilization (54.1% after routing against at most 54%), so `make signoff` ended with status 2 (`runs/p12_release_1_2.rst`). Release 1.2 keeps the RTL of commit 0881026 and the testbench of release 1.0. It rebuilds the decode's select nets as buffer trees by location, sets the repair margins by path class from run p11's correlation, repairs in the ECO stage wherever the extracted slack misses 15 ps of setup or 5 ps of hold, and writes an early and a late Liberty view at each corner. Against release 1.1 its setup slack at SS is +16.2 ps instead of +0.1 ps and its hold at FF +6.6 ps instead of +2.7 ps, with 3,932 hold buffers and 86.8 mW. The figures below are run p12's.
+**Release 1.3 passes sign-off but is not signed off.** It is commit 81f95c1, built as run p13: one uninterrupted `make signoff SIGNOFF_FLAGS=--record` in a fresh clone with an empty build folder and the lock folder beside it, from 10:52:10 to 14:57:47 UTC on 2026-12-26. It gives `SIGNOFF PASS rdu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record`, with the lock check passing, and the scan shift simulation, the four-state simulation and the SLVT share pass, but the project's floorplan check fails on utilization (54.1% after routing against at most 54%), so `make signoff` ended with status 2 (`runs/p13_release_1_3.rst`). Release 1.3 is release 1.2 with a clock trim in the ECO stage, which swaps 79 of the late clock groups' own cells to SLVT on the routed tree. Against release 1.2 the balanced registers spread 29.2 ps at SS and 23.6 ps at FF instead of 41.4 and 29.2 ps, setup slack at SS is +19.8 ps instead of +16.2 ps and hold at FF +5.7 ps instead of +6.6 ps, with 3,933 hold buffers and 86.9 mW. The figures below are run p13's.
+
+**Release 1.2** is commit b2549d1 (run p12, `runs/p12_release_1_2.rst`), which passes sign-off and is not signed off for the same utilization: setup +16.2 ps at SS, hold +6.6 ps at FF, 3,932 hold buffers, 54.1% utilization after routing, 86.8 mW, and the balanced registers 41.4 and 29.2 ps apart.
 
 **Release 1.1** is commit e38144e (run p11, `runs/p11_release_1_1.rst`), which is signed off: SIGNOFF PASS with every own check passing, setup +0.1 ps at SS, hold +2.7 ps at FF, 3,679 hold buffers, 53.8% utilization after routing and 86.4 mW. Its Liberty views' latest clock-to-output is up to 23.8 ps early at SS, which its hand-off comparison did not show (see its record).
 
-**Release 1.0** is commit 63714c6 (run p8, `runs/p8_closure.rst`), which gave `SIGNOFF PASS rdu: 28 passed` with 20,202 hold buffers, 59.9% utilization after routing, setup +18.5 ps at SS, hold +5.6 ps at FF and 87.5 mW. Both earlier releases stay buildable from their commits.
+**Release 1.0** is commit 63714c6 (run p8, `runs/p8_closure.rst`), which gave `SIGNOFF PASS rdu: 28 passed` with 20,202 hold buffers, 59.9% utilization after routing, setup +18.5 ps at SS, hold +5.6 ps at FF and 87.5 mW. The earlier releases stay buildable from their commits.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock at SS | 941 ps | setup slack +16.2 ps at SS, +147.7 ps at TT, +214.7 ps at FF, all 49,792 endpoints | run p12, sign-off |
-| hold at FF | 8 ps uncertainty, met | hold slack +6.6 ps at FF, +13.7 ps at TT, +17.5 ps at SS | run p12, sign-off |
-| shift mode | 10 ns | setup +4.56 ns at SS, hold as in functional mode | run p12, sign-off |
-| ingress, egress, AXI4-Lite budgets | 376/423, 376/470, 1035 ps | in the SDC of both modes; sign-off's `sdc` and `clocks` checks pass (port registers within 44.5 ps of the mean, of 47.05 ps allowed) | run p12, sign-off |
-| utilization | 52% | 49.7% placed, 54.0% after the tree, 54.1% after routing, with 3,932 hold buffers; over the block's 54% after routing, so `make check-floorplan` fails | run p12, `make check-floorplan` |
-| aspect ratio | 5:1 | 5.00 (die 324.0 x 64.8 um, 20,995.2 um2) | run p12 |
-| SLVT share | at most 32% | 2.13% of the 56,388 cells after routing (taps, fillers and macros left out) | run p12, `make check-vt` |
-| layers | signals M1 to M7, power M8 and M9 | signals routed on M2 to M7, supply pins on M9; sign-off's `routing` and `drc` checks pass | run p12, sign-off |
-| static IR drop | within 3% a rail | 1.86% on VDD, 1.85% on VSS (2 mW a macro, an estimate) | run p12, sign-off |
-| placed cells | about 50,000 | 56,388 without taps, fillers and macros after routing | run p12 |
-| clock tree | balanced | `clk` 386.3 ps mean at SS; the 9,482 balanced registers within 41.4 ps at SS and 29.2 ps at FF, over the aims of 35 and 25 ps; `clk_axi` 393.5 ps at SS and 236.8 ps at FF against 386.3 and 238.9 ps; clock pin slew 43.9 ps | run p12, `make clock-latency`, sign-off |
+| core clock at SS | 941 ps | setup slack +19.8 ps at SS, +147.5 ps at TT, +213.9 ps at FF, all 49,792 endpoints | run p13, sign-off |
+| hold at FF | 8 ps uncertainty, met | hold slack +5.7 ps at FF, +15.1 ps at TT, +21.4 ps at SS | run p13, sign-off |
+| shift mode | 10 ns | setup +4.56 ns at SS, hold as in functional mode | run p13, sign-off |
+| ingress, egress, AXI4-Lite budgets | 376/423, 376/470, 1035 ps | in the SDC of both modes; sign-off's `sdc` and `clocks` checks pass (port registers within 43.0 ps of the mean, of 47.05 ps allowed) | run p13, sign-off |
+| utilization | 52% | 49.7% placed, 54.0% after the tree, 54.1% after routing, with 3,933 hold buffers; over the block's 54% after routing, so `make check-floorplan` fails | run p13, `make check-floorplan` |
+| aspect ratio | 5:1 | 5.00 (die 324.0 x 64.8 um, 20,995.2 um2) | run p13 |
+| SLVT share | at most 32% | 2.27% of the 56,389 cells after routing (taps, fillers and macros left out) | run p13, `make check-vt` |
+| layers | signals M1 to M7, power M8 and M9 | signals routed on M2 to M7, supply pins on M9; sign-off's `routing` and `drc` checks pass | run p13, sign-off |
+| static IR drop | within 3% a rail | 1.86% on VDD, 1.85% on VSS (2 mW a macro, an estimate) | run p13, sign-off |
+| placed cells | about 50,000 | 56,389 without taps, fillers and macros after routing | run p13 |
+| clock tree | balanced | `clk` 385.0 ps mean at SS; the 9,482 balanced registers within 29.2 ps at SS and 23.6 ps at FF, within the aims of 35 and 25 ps; `clk_axi` 393.4 ps at SS and 236.7 ps at FF against 385.0 and 238.5 ps; clock pin slew 42.2 ps | run p13, `make clock-latency`, sign-off |
 | accepted beats a cycle | at least 0.98 | 1.0000 | bench `+test=workload` |
 | latency | at most 7 cycles | 6 | bench `+test=workload` |
-| power | not given | 86.8 mW at TT on the workload, 62.9 mW of it the SRAMs' stated figure (an estimate) | run p12, sign-off |
+| power | not given | 86.9 mW at TT on the workload, 62.9 mW of it the SRAMs' stated figure (an estimate) | run p13, sign-off |
 
 ## What is here
 
@@ -52,7 +54,7 @@ The tools are those of the machine: OpenROAD-flow-scripts at `$FLOW_HOME`, Yosys
 |---|---|
 | `bash .ci/run` | the test command of CI: `signoff run signoff/rdu.toml --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff run --early` on the placed database, and `make check-floorplan check-vt` |
 | `make place`, `make cts`, `make route`, `make final`, `make gds` | the flow into `build/rdu`, each stage rerun when the content of its inputs changes |
-| `make eco` | the ECO stage on the routed database (`build/rdu/results/asap7/rdu/eco`): repair only where the extracted slack misses 15 ps of setup or 5 ps of hold, then the final report and the stream-out again |
+| `make eco` | the ECO stage on the routed database (`build/rdu/results/asap7/rdu/eco`): the clock trim, then repair only where the extracted slack misses 15 ps of setup or 5 ps of hold, then the final report and the stream-out again |
 | `make handoff` | from the ECO stage's database: GDS, LEF, a late and an early Liberty view and SPEF at both corners, netlist, SDC and timing reports into `build/handoff` |
 | `make signoff` | the whole flow with the ECO stage, the hand-off views, `signoff run signoff/rdu.toml` and the project's own checks (scan shift simulation, four-state simulation, SLVT share, floorplan and scan targets) |
 | `make handoff-compare` | the hand-off views against each other and against the database's own timing |
@@ -85,10 +87,13 @@ Closed in release 1.2 (commit b2549d1, run p12), with sign-off passing:
 - Setup and hold margins by path class, derived in the plan from run p11's `make correlate` and applied as clock uncertainty on each class's capture pins, and the ECO stage repairing to the block's slack targets. Setup at SS is +16.2 ps (target at least +15) and hold at FF +6.6 ps in both modes (target at least +5), with 3,932 hold buffers (at most 4,000: 490 at the SRAM inputs, 1,533 behind the ingress ports, 336 on scan shift, 1,573 other) and 86.8 mW (at most 87.5). SLVT share, IR drop, port budgets and the clocks check held.
 - Boundary views for hold: an early and a late Liberty view at each corner, each corner written in a session of its own, with sign-off's derate in the constraints and the derate commands for the clock-to-output arcs in the integration notes. `make handoff-compare` checks the latest and earliest clock-to-output of all 605 timed outputs (HANDOFF COMPARE PASS on run p12's views, within 0.12 ps) and fails on a view moved by 10 ps.
 
+Closed in release 1.3 (commit 81f95c1, run p13), with sign-off passing:
+- The cause of release 1.2's clock spread: from the balance's estimate to the routed tree the groups moved by -19 to +5 ps at SS and -4 to +13 ps at FF, on the tree's nets above them and more in the north half (`runs/p13_release_1_3.rst`). The ECO stage now trims the routed tree by swapping late groups' own cells to SLVT, which changes no wire, and the balanced registers lie within 29.2 ps at SS and 23.6 ps at FF (aims 35 and 25). The plan's change was reviewed (cases T1 to T5 in `doc/design_review.rst`).
+- Setup +19.8 ps at SS, hold +5.7 ps at FF in both modes, 3,933 hold buffers and 86.9 mW, with the SLVT share (2.27%), IR drop, port budgets and the clocks check held.
+
 Open:
-- Utilization after routing is 54.1% against the job's 54%, so the floorplan check fails and release 1.2 is not signed off. Three attempts missed it (54.1%, 54.2% and 54.1% at global route), and power recovery, which met it, cost 12 ps of setup. It stands in `signoff/pending`.
-- The balanced registers spread 41.4 ps at SS and 29.2 ps at FF in run p12, over the aims of 35 and 25 ps (31.0 and 24.3 in release 1.1). No attempt has been made yet; it stands in `signoff/pending`.
-- The routed slack of the tracker and of the rest fell further below the estimate in run p12 than in run p11, so the ECO stage repaired and routed every net again (about 90 minutes). The margins that run p12's correlation gives were not set. The scan inputs and the ingress paths keep hold margins below the derived ones, to hold the hold-buffer count.
+- Utilization after routing is 54.1% against the job's 54%, so the floorplan check fails and releases 1.2 and 1.3 are not signed off. Three attempts missed it (54.1%, 54.2% and 54.1% at global route), and power recovery, which met it, cost 12 ps of setup. It stands in `signoff/pending`.
+- The routed slack of the tracker and of the rest fell further below the estimate in run p12 than in run p11, so the ECO stage repairs and routes every net again (about 90 minutes). The margins that run p12's correlation gives were not set, and the plan says why. The scan inputs and the ingress paths keep hold margins below the derived ones, to hold the hold-buffer count.
 - 1,533 hold buffers remain behind the ingress ports. The early clock that would cover the derate on a port path is bounded by the port skew window at SS.
 - The router does not route only what an ECO changed, so the ECO stage routes every net again whenever it changes anything.
 - The SRAM has a typical-only abstract view, so its timing at both corners, its power and its share of the IR drop are estimates.
