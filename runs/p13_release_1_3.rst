@@ -58,7 +58,7 @@ Release 1.3 is therefore not signed off either, and the utilization stays in ``s
 
 The trim made the same 79 swaps as on run p12's database (44 BUFx4, 2 BUFx2, 19 BUFx12 and 14 clock gates), since the routed database was the same. The ECO stage then read the same +6.0 ps of setup and -1.8 ps of hold, resized 6 cells, added 12 hold buffers, routed every net again and read +19.8 ps of setup and +9.8 ps of hold. Sign-off read +19.8 ps of setup at SS (``u_regs.access_word[0]`` to ``u_regs.response_data[1]``, which the ECO had at +6.0 ps) and +5.7 ps of hold at FF in both modes (``in_data[196]`` to ``u_column_3.data_c1[4]``, the path of run p12's worst hold, 0.9 ps less).
 
-From its database, after the run: ``make handoff-compare`` gave ``HANDOFF COMPARE PASS`` on the views that the run wrote (latest and earliest clock-to-output of the 605 timed outputs within 0.12 ps of the block), ``make hold-buffers``, ``make clock-latency`` and ``make correlate`` gave the figures below, ``make integration-figures FIGURES_RUN=p13`` regenerated the integration notes' figures, and ``make picture`` drew ``rdu_layout.png`` from the ECO stage's database. ``make correlate`` compares the same global route with the routed layout after the ECO stage, so its falls now include the trim's earlier capture clocks, which take time from setup and give it to hold. It gave setup falls of 28.4 ps for the decode, 13.0 for the tracker and 12.8 for the rest at the repair's aim, and hold falls of 14.8 ps at the SRAM inputs and 3.2 ps on the ingress paths, all within those of run p12.
+From its database, after the run: ``make handoff-compare`` gave ``HANDOFF COMPARE PASS`` on the views that the run wrote (latest and earliest clock-to-output of the 605 timed outputs within 0.12 ps of the block), ``make hold-buffers``, ``make clock-latency`` and ``make correlate`` gave the figures below, ``make integration-figures FIGURES_RUN=p13`` regenerated the integration notes' figures, and ``make picture`` drew ``rdu_layout.png`` from the ECO stage's database. ``make correlate`` compares the same global route with the routed layout after the ECO stage, so its falls now include the trim and the ECO's repair. It gave setup falls of 28.4 ps for the decode, 13.0 for the tracker and 12.8 for the rest at the repair's aim, and hold falls of 14.8 ps at the SRAM inputs and 3.2 ps on the ingress paths, all within those of run p12.
 
 Against run p12 (release 1.2)
 -----------------------------
