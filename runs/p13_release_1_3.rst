@@ -60,60 +60,84 @@ The trim made the same 79 swaps as on run p12's database (44 BUFx4, 2 BUFx2, 19 
 
 From its database, after the run: ``make handoff-compare`` gave ``HANDOFF COMPARE PASS`` on the views that the run wrote (latest and earliest clock-to-output of the 605 timed outputs within 0.12 ps of the block), ``make hold-buffers``, ``make clock-latency`` and ``make correlate`` gave the figures below, ``make integration-figures FIGURES_RUN=p13`` regenerated the integration notes' figures, and ``make picture`` drew ``rdu_layout.png`` from the ECO stage's database. ``make correlate`` compares the same global route with the routed layout after the ECO stage, so its falls now include the trim and the ECO's repair. It gave setup falls of 28.4 ps for the decode, 13.0 for the tracker and 12.8 for the rest at the repair's aim, and hold falls of 14.8 ps at the SRAM inputs and 3.2 ps on the ingress paths, all within those of run p12.
 
-Against run p12 (release 1.2)
------------------------------
+Against runs p11 and p12 (releases 1.1 and 1.2)
+-----------------------------------------------
 
-Figures of sign-off and of the project's reports on each run's final database. Hold buffers are ``make hold-buffers`` after the ECO stage, spreads and means ``make clock-latency`` on the sign-off extraction.
+Figures of sign-off and of the project's reports on each run's final database. Hold buffers are ``make hold-buffers`` after the ECO stage, spreads and means ``make clock-latency`` on the sign-off extraction, utilization that of ``make check-floorplan`` on each stage's database.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
+     - run p11 (release 1.1)
      - run p12 (release 1.2)
      - run p13 (release 1.3)
    * - balanced registers' spread at SS and FF (aims 35 and 25 ps)
+     - 31.0 and 24.3 ps
      - 41.4 and 29.2 ps (376.7 to 418.1, 229.8 to 259.0 ps)
      - 29.2 and 23.6 ps (377.2 to 406.4, 229.8 to 253.4 ps)
    * - mean ``clk`` arrival at SS and FF, ``clk_axi``
+     - 372.1 and 228.0 ps, 376.6 and 233.2 ps
      - 386.3 and 238.9 ps, 393.5 and 236.8 ps
      - 385.0 and 238.5 ps, 393.4 and 236.7 ps
    * - setup slack at SS (aim at least +15 ps)
+     - +0.1 ps, ``u_decode.port_tree[1]`` to ``u_decode.c2_bad``
      - +16.2 ps, ``u_regs.access_word[4]`` to ``u_decode.g_tree[14].mask[14]``
      - +19.8 ps, ``u_regs.access_word[0]`` to ``u_regs.response_data[1]``
    * - setup slack at TT and FF
+     - +157.5 and +215.8 ps
      - +147.7 and +214.7 ps
      - +147.5 and +213.9 ps
    * - hold slack at FF, both modes (aim at least +5 ps)
+     - +2.7 ps, column 4's SRAM write data
      - +6.6 ps, ``in_data[196]`` to ``u_column_3.data_c1[4]``
      - +5.7 ps, the same path
    * - hold slack at TT and SS
+     - +11.1 and +20.3 ps
      - +13.7 and +17.5 ps
      - +15.1 and +21.4 ps
    * - shift setup at SS
+     - +4.58 ns
      - +4.56 ns
      - +4.56 ns
-   * - port registers from the mean, clock pin slew
-     - 44.5 ps (of 47.05), 43.9 ps
+   * - wire capacitance of the decode's select nets, estimate and routed (SS)
+     - the chain's ``net7202``, ``net8248`` and ``_21708_``: 10.9, 10.2 and 18.4 fF estimated, 12.5, 11.5 and 20.2 fF routed
+     - the 104 nets of the select trees: 879.1 fF estimated, 910.1 fF routed (+3.5%)
+     - as run p12 up to the ECO stage, whose database it shares
+   * - setup margins (decode, tracker, rest), hold margins (SRAM inputs, ingress, rest)
+     - 30, 30 and 30 ps, 15, 6 and 15 ps
+     - 47, 32 and 24 ps, 24, 6 and 14 ps
+     - as run p12
+   * - port registers from the mean (limit 47.05 ps), clock pin slew
+     - 40.3 ps, 42.3 ps
+     - 44.5 ps, 43.9 ps
      - 43.0 ps, 42.2 ps
    * - hold buffers (aim at most 4,000): SRAM, ingress, scan, other
+     - 3,679: 215, 1,498, 547, 1,419
      - 3,932: 490, 1,533, 336, 1,573
      - 3,933: 490, 1,533, 337, 1,573
    * - utilization placed, after the tree, at global route, after routing (aim at most 54%)
+     - 49.7, 53.6, 53.8, 53.8%
      - 49.7, 54.0, 54.1, 54.1% (sign-off 54.13%)
-     - the same (sign-off 54.13%)
+     - the same as run p12 (sign-off 54.13%)
    * - power at TT on the workload (aim at most 87.5 mW)
+     - 86.4 mW
      - 86.8 mW
      - 86.9 mW
    * - SLVT share, IR drop on VDD and VSS
+     - 2.40%, 1.86 and 1.85%
      - 2.13%, 1.86 and 1.85%
      - 2.27%, 1.86 and 1.85%
    * - cells after routing, cell area
+     - 55,555, 8,498.0 um2
      - 56,388, 8,570.9 um2
      - 56,389, 8,571.0 um2
    * - ECO stage
+     - nothing routed again
      - 5 resized, 11 hold buffers, every net routed again
      - 79 swapped to SLVT, 6 resized, 12 hold buffers, every net routed again
-   * - run time
+   * - release run, wall time
+     - 2 h 22 min
      - 3 h 59 min
      - 4 h 6 min
 
