@@ -156,24 +156,24 @@ The plan was reviewed from the requirements and the plan alone, by working concr
      - A late group whose only own cell is its leaf buffer can take one swap, about 6 ps at SS, so a group at the top by more than that stays past the trim's aims, and the plan did not say what follows.
      - serious
      - The trim reports the registers that it leaves past its aims, and the spread stands as sign-off's extraction measures it, in the pending list where it misses. A cell shared with other groups is not swapped, because it would also move groups that are not late.
-     - trim log of the ECO stage and ``make clock-latency``, trial t6
+     - trim log of the ECO stage and ``make clock-latency``, run p13
    * - T2
      - A group that the route made early at SS and late at FF cannot be trimmed at FF without coming out ahead of the earliest register at SS.
      - serious
      - None in the trim. In run p12 the groups' moves from the balance's estimate to sign-off went the same way at both corners (correlation 0.98 about their means, 0.71 ps at FF for 1 ps at SS), so no group was late at one corner for the reason that it was early at the other.
-     - ``make clock-latency``, trial t6
+     - ``make clock-latency``, run p13
    * - T3
      - A register at 20.5 ps of setup slack passes the 20 ps floor, and a 6 ps swap leaves it under the 15 ps target. A swap at or above a clock gate also takes time from the gate's enable check, which the floor did not read.
      - serious
      - The floor is read on the current timing before each swap, and it now covers the gate's enable for a cell at or above the gate. A register that a swap takes under 20 ps goes to the ECO's repair, which follows the trim and aims at 20 ps (the 15 ps target and 5 ps for the reroute). The plan names that aim.
-     - ECO log (setup after the trim and after the repair), sign-off setup, trial t6
+     - ECO log (setup after the trim and after the repair), sign-off setup, run p13
    * - T4
      - A path launched from a trimmed group loses up to about 3 ps of hold at FF with each swap, so an endpoint that the route left near 5 ps can fall under the hold target.
      - minor
      - None in the trim. The ECO's hold repair follows it, and its buffers count in ``make hold-buffers``. On run p12's routed database the trim left the worst hold (-1.8 ps) and the 13 hold endpoints under 10 ps as they were.
-     - ``make hold-buffers`` and sign-off hold, trial t6
+     - ``make hold-buffers`` and sign-off hold, run p13
    * - T5
      - The trim moves the mean register arrival earlier, from which the port delays count, and the ECO's repair timed the ports from the mean read before the trim.
      - minor
      - The trim reports the move (1.4 ps at SS and 0.4 ps at FF on run p12's database). The ECO reads the constraints again on the extracted, trimmed tree, so its repair counts the ports from the same mean as sign-off.
-     - sign-off port budgets and ingress hold, trial t6
+     - sign-off port budgets and ingress hold, run p13
