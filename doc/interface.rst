@@ -386,3 +386,37 @@ Each reset is asserted asynchronously and released through a two-stage synchroni
 Both resets may be asserted and released in any order and at any time. The minimum lengths cover the synchronizer, one clock-gated edge for every register with a reset value, and the handshake between the two domains, which is cleared from either side.
 
 In ``test_mode`` the synchronizers are bypassed and the resets act directly from the pins.
+
+Revision 2
+----------
+
+Everything above describes revision 1, the released block. Revision 2 separates the two kinds of duplicate, so that a child that lost a result can be told from one that retransmitted too early. It changes only the counters, ``COUNTER_CLEAR`` and ``ID``. Ports, timing, the classification and every outcome at the streams stay as in revision 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - revision 1
+     - revision 2
+   * - ``ID``
+     - 0x52445501
+     - 0x52445502
+   * - counter 4
+     - duplicates, before or after completion
+     - duplicates of an open slot (same sequence, child bit set, same length)
+   * - counter 9
+     - not present, 0x064 unmapped
+     - late duplicate: duplicates of a done slot (same sequence), each of which queues a re-send
+   * - ``COUNTER[n]``
+     - n from 0 to 8
+     - n from 0 to 9, 0x040 to 0x064
+   * - ``COUNTER_CLEAR``
+     - bits 8:0
+     - bits 9:0, bits 9:8 in the strobe of byte 1
+   * - unmapped above the counters
+     - 0x064 to 0x0FC
+     - 0x068 to 0x0FC
+
+A read of 0x064 returns counter 9 with OKAY, and a write to it completes with SLVERR like any read-only register. Reads and writes of 0x068 to 0x07C stay unmapped. Counter 9 follows the rules of the other counters: it is 32 bits wide and wraps, a core reset clears it, a clear of bit 9 and an increment in the same core cycle leave it at zero without counting the event, and a read in the cycle of an increment returns the value before it.
+
+Every beat 0 that is classified is counted exactly once among counters 0 to 5 and 9. The sum of counters 4 and 9 in revision 2 equals counter 4 of revision 1 for the same traffic, and counter 9 equals the number of re-sends queued.
