@@ -283,3 +283,66 @@ Repair takes one setup and one hold margin. The rest's margins are those (``SETU
 Sign-off holds the Liberty's limits and knows nothing of the flow's fanout limit. The ``in_data`` margin is applied by a second phase of the repair. The first phase repairs every other path at its margin while a hold false path from ``in_data``, which only the repair's session sees, keeps those paths out, and the second phase takes the false path off and repairs at 6 ps. Each phase repeats after the tree and at global route until a pass adds no cell, because one pass leaves endpoints that a further pass still mends.
 
 The library's HB delay cells (HB1xp67 to HB4xp67) are not used. The platform's cell list bars them with every fractional-drive cell (the pattern ``*xp*``), which its first version gave as the pin access of cells below strength one and its present configuration as congestion. At an equal load of 2.9 fF at FF, HB1 gives 15.1 ps and HB2 21.2 ps against 17.7 ps for BUFx2, so only HB3 and HB4 would save cells. In a trial on run p8's tree, lifting the bar just before the hold repair gave the same number of hold buffers and placed no HB cell.
+
+ECO 1: late duplicates
+----------------------
+
+Interface revision 2 splits the duplicate counter. Counter 4 keeps the duplicates of an open slot, and a new counter 9 at 0x064 counts the duplicates of a done slot, each of which queues a re-send. ``COUNTER_CLEAR`` widens to bits 9:0 and ``ID`` reads 0x52445502. The change is made on release 1.3's final database, which ``make`` still builds from the frozen RTL and scripts. The RTL, model and testbench changes are the patches ``eco/rtl.patch``, ``eco/model.patch`` and ``eco/tb.patch``, which ``make eco1-source`` applies to a copy under ``build/eco1/source``. ``make eco1-synth`` synthesizes the patched RTL with the base's settings, and that netlist is the ECO's reference for equivalence.
+
+Changed registers
+~~~~~~~~~~~~~~~~~
+
+In ``rdu_tracker`` the late duplicate (``done & same``) leaves the duplicate term and feeds its own counter, which the re-send enqueue already decodes. In ``rdu_regs`` the core-register decode takes word 25, the clear covers bit 9 under the strobe of byte 1, and the ID constant changes. The registers whose next state changes, as ``scripts/eco_cones.py`` finds them on run p13's database, are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - bits
+     - what changes
+   * - ``u_tracker.counter[4]``
+     - 32
+     - the increment drops the late duplicate
+   * - ``u_tracker.counter[9]``
+     - 32, new
+     - increment on a late duplicate, clear on bit 9
+   * - ``u_regs.response_data``
+     - 32
+     - the counter read selects counter 9 at index 9
+   * - ``u_regs.axi_rdata``
+     - 32
+     - word 25 is no longer answered at once with SLVERR, and ID bits 1:0
+   * - ``u_regs.axi_rresp``, ``busy``, ``busy_write``, ``r_valid``, ``request``
+     - 5
+     - word 25 is a core register
+
+No register of the start is removed, and no clock gate, SRAM input or output port changes.
+
+Finding the patch
+~~~~~~~~~~~~~~~~~
+
+No tool in the flow computes a functional patch, so ``scripts/eco_cones.py`` derives it from the routed netlist (``6_final.v`` of the base's ECO stage) and the new synthesis. Registers are matched by name, without the cell suffix that synthesis appends, and the few registers that synthesis left unnamed are matched by the order in which it numbered them. Both netlists are simulated on 8,192 patterns with equal values on every register, SRAM output and input port. A quarter of the patterns hold every bus at a value below 64, so that address decodes of a few bits are reached. Every endpoint (register and clock-gate data pin, SRAM input, output port) that simulation finds equal is then proved equal by a SAT sweep of a miter of both cones (Yosys with ABC's ``fraig``), and an endpoint that the sweep leaves open counts as changed. On run p13 simulation found 37 changed endpoints and the proof another 64, the counter 4 bits above bit 2, whose change needs a late duplicate with a 16-bit tag match.
+
+The patch of a changed endpoint is the new netlist's fan-in cone, copied gate by gate back to the first net that already exists in the routed netlist with the same value, or with the inverted value through a new inverter. Each such stop is proved equal in the same way before it is used, and a refused stop lets the cone go one gate further. Gate and net names are new (``eco1_cell``, ``eco1_net``). Cells of the old cones that no longer drive anything are removed, back to the registers. On run p13 the patch is 814 cells (710 logic cells and 104 inverters) and removes 503.
+
+Placement
+~~~~~~~~~
+
+Each new cell starts at the mean place of the pins that it meets, repeated eight times so that cells that meet only new cells settle between their neighbours. The fill cells are lifted, every start cell is locked, and detailed placement legalizes the new cells alone into the gaps. Old fill goes back afterwards wherever no new cell lies, and new fill takes the rest, so no start cell moves. A start net whose driver is within 40 ps of the setup target before the change (29 on run p13, mostly in the tracker's classification) meets the patch through one BUFx2, so that its delay grows by one small pin instead of the patch's loads and wire.
+
+Clock tree and scan
+~~~~~~~~~~~~~~~~~~~
+
+The 32 new flops go on the leaf net of the nearest register of the core register tree (``clknet_leaf_*_clk_regs``), with no new clock buffer. A leaf takes no more sinks than the fullest leaf of the tree already has (18), so the leaves' delay and slew stay inside what the balance covers. The flops are scan flops (SDFHx1) and join one chain after the nearest scanned register, in nearest-neighbour order, with that register's scan enable. The chain grows by 32 stages, no scan port is added, and the chain list for the scan shift simulation is written again with the new stages and their polarity.
+
+Timing and routing
+~~~~~~~~~~~~~~~~~~
+
+The ECO session reads the base's extracted parasitics and keeps them for every net whose pins did not change; the changed nets are estimated from placement. Every start cell and start net is held (dont_touch) while ``repair_timing`` works to 15 ps of setup and 5 ps of hold, so repair sizes and buffers only the new logic. Only nets whose pins changed or moved lose their wires, and the incremental global route and the detailed route route them again. The target is at most 3,000 rerouted nets and 30 minutes for the stage at 8 threads.
+
+The register read path was run p13's worst setup path (``u_regs.access_word[0]`` to ``u_regs.response_data[1]``, +19.8 ps at SS). Revision 2 adds one input to the counter read multiplexer, so the patched ``response_data`` cone is one level deeper in the counter branch. The decode of ``access_word`` is tapped if it is critical, and the repair sizes the new cone's cells, which synthesis gives at strength one.
+
+Sign-off
+~~~~~~~~
+
+``signoff/rdu_eco1.toml`` holds the same limits under the ECO's name and a ``[frozen]`` table against the base's final database that keeps the ports, pins, pin order, outline, placement and clock tree. Its ``except`` list names the removed cells and the new flops. Its goals hold no moved cell, at most 3,000 rerouted nets, the slack targets of release 1.3 in both modes and the power limit, and record the added, removed and resized cells.

@@ -1,0 +1,571 @@
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO1_START)
+source $::env(LAYER_PARASITICS_FILE)
+set block [ord::get_db_block]
+set db [ord::get_db]
+set out $::env(ECO1_DIR)
+set start_time [clock seconds]
+
+set ::clock_tree_built 1
+read_sdc $::env(RDU_SDC)
+set_propagated_clock [all_clocks]
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(ECO1_SPEF)
+}
+
+proc eco1_report {stage} {
+  puts "eco1: $stage"
+  report_worst_slack -max
+  report_worst_slack -min
+  foreach corner $::env(CORNERS) {
+    puts "eco1: $stage, corner $corner"
+    report_check_types -scenes $corner -max_delay -min_delay -format slack_only
+  }
+}
+eco1_report "base"
+
+# names as the netlist writer gives them, with brackets escaped in the database
+proc eco1_find {kind name} {
+  set block [ord::get_db_block]
+  foreach candidate [list $name [string map {[ \\[ ] \\]} $name]] {
+    set object [$block find$kind $candidate]
+    if {$object ne "NULL"} {
+      return $object
+    }
+  }
+  error "eco1: no [string tolower $kind] named $name"
+}
+
+proc eco1_net {name} {
+  return [eco1_find Net $name]
+}
+
+# the start state, to tell later which cells and nets changed
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+set fillers {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    lappend fillers [list [$inst getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+}
+set touched [dict create]
+proc eco1_touch {net} {
+  if {$net ne "NULL"} {
+    dict set ::touched [$net getName] 1
+  }
+}
+
+source $::env(FASTROUTE_TCL)
+source $::env(RDU_FLOW)/pre_global_route.tcl
+margins_remove
+global_route -start_incremental
+
+# nets of the start that the patch reads, with their setup slack before it
+set stream [open $::env(ECO1_PATCH)]
+set patch_text [read $stream]
+close $stream
+set created [dict create]
+set tapped [dict create]
+foreach line [split $patch_text "\n"] {
+  set fields [split $line "\t"]
+  if {[lindex $fields 0] eq "net"} {
+    dict set created [lindex $fields 1] 1
+  } elseif {[lindex $fields 0] eq "connect" && ![dict exists $created [lindex $fields 3]]} {
+    dict set tapped [lindex $fields 3] 1
+  }
+}
+set critical [dict create]
+foreach name [dict keys $tapped] {
+  set net [eco1_net $name]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {[llength $pin] != 1} {
+        error "eco1: no timing pin for the driver of [$net getName]"
+      }
+      set slack [get_property $pin slack_max]
+      if {$slack ne "" && $slack < 40} {
+        dict set critical [$net getName] $slack
+      }
+    }
+  }
+}
+puts "eco1: the patch reads [dict size $tapped] start nets, [dict size $critical] of them within 40 ps of setup"
+
+# the patch from scripts/eco_cones.py, applied line by line
+set added_cells {}
+set added_registers {}
+set swept_from {}
+foreach line [split $patch_text "\n"] {
+  if {[string index $line 0] eq "#" || $line eq ""} continue
+  set fields [split $line "\t"]
+  set command [lindex $fields 0]
+  switch -- $command {
+    net {
+      odb::dbNet_create $block [lindex $fields 1]
+    }
+    cell {
+      set master [$db findMaster [lindex $fields 2]]
+      if {$master eq "NULL"} {
+        error "eco1: no master [lindex $fields 2]"
+      }
+      lappend added_cells [odb::dbInst_create $block $master [lindex $fields 1]]
+    }
+    connect {
+      set inst [eco1_find Inst [lindex $fields 1]]
+      set net [eco1_net [lindex $fields 3]]
+      [$inst findITerm [lindex $fields 2]] connect $net
+      eco1_touch $net
+    }
+    register {
+      set name [string map {[ \\[ ] \\]} [lindex $fields 1]]
+      set flop [odb::dbInst_create $block [$db findMaster SDFHx1_ASAP7_75t_L] $name]
+      [$flop findITerm QN] connect [eco1_net [lindex $fields 2]]
+      [$flop findITerm D] connect [eco1_net [lindex $fields 3]]
+      eco1_touch [eco1_net [lindex $fields 3]]
+      lappend added_registers $flop
+    }
+    reconnect {
+      set iterm [[eco1_find Inst [lindex $fields 1]] findITerm [lindex $fields 2]]
+      set old [$iterm getNet]
+      eco1_touch $old
+      lappend swept_from $old
+      $iterm disconnect
+      set net [eco1_net [lindex $fields 3]]
+      $iterm connect $net
+      eco1_touch $net
+    }
+    default {
+      error "eco1: unread patch line $line"
+    }
+  }
+}
+puts "eco1: [llength $added_cells] cells and [llength $added_registers] registers added"
+
+# a critical start net meets the patch through one buffer, so that it carries
+# one small pin more and none of the patch's wire
+set taps 0
+dict for {name slack} $critical {
+  set net [$block findNet $name]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[lsearch -exact $added_cells [$iterm getInst]] >= 0} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] == 0} continue
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] eco1_tap_$taps]
+  set branch [odb::dbNet_create $block eco1_tap_net_$taps]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $branch
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $branch
+  }
+  lappend added_cells $buffer
+  incr taps
+}
+puts "eco1: $taps taps on critical start nets"
+
+# logic left without loads goes, back to the registers
+set removed {}
+set queue $swept_from
+while {[llength $queue] > 0} {
+  set net [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  if {[$net isSpecial] || [llength [$net getBTerms]] > 0} continue
+  set driver ""
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } else {
+      incr loads
+    }
+  }
+  if {$loads > 0 || $driver eq ""} continue
+  set inst [$driver getInst]
+  set master [$inst getMaster]
+  if {[$master isSequential] || [$master getType] ne "CORE" || [string match ICG* [$master getName]]} continue
+  set outputs_used 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [$iterm getNet] ne $net} {
+      incr outputs_used
+    }
+  }
+  if {$outputs_used > 0} continue
+  foreach iterm [$inst getITerms] {
+    set input [$iterm getNet]
+    if {$input ne "NULL" && ![$iterm isOutputSignal] && ![$input isSpecial]} {
+      lappend queue $input
+      eco1_touch $input
+    }
+  }
+  lappend removed [$inst getName]
+  odb::dbInst_destroy $inst
+  dict unset touched [$net getName]
+  odb::dbNet_destroy $net
+}
+puts "eco1: [llength $removed] cells without loads removed"
+
+# new cells start at the mean place of the pins they meet
+set placed_pins {}
+proc eco1_mean {inst} {
+  set xs 0
+  set ys 0
+  set count 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    foreach other [$net getITerms] {
+      set peer [$other getInst]
+      if {$peer eq $inst || [$peer getPlacementStatus] eq "NONE"} continue
+      set box [$peer getBBox]
+      incr xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr ys [expr {([$box yMin] + [$box yMax]) / 2}]
+      incr count
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      incr xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr ys [expr {([$box yMin] + [$box yMax]) / 2}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    return {}
+  }
+  return [list [expr {$xs / $count}] [expr {$ys / $count}]]
+}
+
+set new_cells [concat $added_cells $added_registers]
+for {set pass 0} {$pass < 8} {incr pass} {
+  set positions {}
+  foreach inst $new_cells {
+    lappend positions [eco1_mean $inst]
+  }
+  foreach inst $new_cells position $positions {
+    if {$position ne ""} {
+      $inst setLocation {*}$position
+      $inst setPlacementStatus PLACED
+    }
+  }
+}
+foreach inst $new_cells {
+  if {[$inst getPlacementStatus] eq "NONE"} {
+    error "eco1: [$inst getName] meets no placed pin"
+  }
+}
+
+# new flops take the clock leaf of the nearest register of their clock, and
+# a leaf takes no more sinks than the fullest leaf of the tree has, so that
+# no leaf's delay or slew grows past what the balance already covers
+proc eco1_distance {a b} {
+  set pa [$a getLocation]
+  set pb [$b getLocation]
+  return [expr {abs([lindex $pa 0] - [lindex $pb 0]) + abs([lindex $pa 1] - [lindex $pb 1])}]
+}
+set registers {}
+set sinks [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "SDFHx1_ASAP7_75t_L" && [lsearch -exact $added_registers $inst] < 0} {
+    set clock [[$inst findITerm CLK] getNet]
+    if {$clock ne "NULL" && [string match clknet_leaf_*_clk_regs [$clock getName]]} {
+      lappend registers $inst
+      dict incr sinks [$clock getName]
+    }
+  }
+}
+set fullest [tcl::mathfunc::max {*}[dict values $sinks]]
+foreach flop $added_registers {
+  set ranked {}
+  foreach inst $registers {
+    lappend ranked [list [eco1_distance $flop $inst] $inst]
+  }
+  set leaf ""
+  foreach entry [lsort -integer -index 0 $ranked] {
+    set nearest [lindex $entry 1]
+    set candidate [[$nearest findITerm CLK] getNet]
+    if {[dict get $sinks [$candidate getName]] < $fullest} {
+      set leaf $candidate
+      break
+    }
+  }
+  if {$leaf eq ""} {
+    error "eco1: no clock leaf has room for [$flop getName]"
+  }
+  [$flop findITerm CLK] connect $leaf
+  dict incr sinks [$leaf getName]
+  eco1_touch $leaf
+  puts "eco1: [$flop getName] on [$leaf getName] ([dict get $sinks [$leaf getName]] sinks), beside [$nearest getName]"
+}
+
+# new flops go into the chain after the nearest scanned register, in a row
+# ordered by place, each taking its enable from the register before it
+set chains [open $::env(ECO1_CHAINS)]
+set stage_of [dict create]
+set chain_text [read $chains]
+close $chains
+foreach line [split $chain_text "\n"] {
+  set fields [split [string trim $line] " "]
+  if {[lindex $fields 0] eq "stage"} {
+    dict set stage_of [string map {\\ {}} [lindex $fields 3]] [lrange $fields 1 2]
+  }
+}
+set anchor ""
+set best 0
+foreach inst $registers {
+  set name [string map {\\ {}} [$inst getName]]
+  if {![dict exists $stage_of $name]} continue
+  set distance [eco1_distance [lindex $added_registers 0] $inst]
+  if {$anchor eq "" || $distance < $best} {
+    set anchor $inst
+    set best $distance
+  }
+}
+set order {}
+set left $added_registers
+set current $anchor
+while {[llength $left] > 0} {
+  set nearest ""
+  foreach flop $left {
+    set distance [eco1_distance $current $flop]
+    if {$nearest eq "" || $distance < $best} {
+      set nearest $flop
+      set best $distance
+    }
+  }
+  lappend order $nearest
+  set left [lsearch -all -inline -not -exact $left $nearest]
+  set current $nearest
+}
+set anchor_out [[$anchor findITerm QN] getNet]
+set next_inputs {}
+foreach iterm [$anchor_out getITerms] {
+  if {[[$iterm getMTerm] getName] eq "SI"} {
+    lappend next_inputs $iterm
+  }
+}
+if {[llength $next_inputs] > 1} {
+  error "eco1: [$anchor getName] feeds [llength $next_inputs] scan inputs"
+}
+set enable [[$anchor findITerm SE] getNet]
+set previous $anchor_out
+foreach flop $order {
+  [$flop findITerm SI] connect $previous
+  [$flop findITerm SE] connect $enable
+  eco1_touch $previous
+  set previous [[$flop findITerm QN] getNet]
+}
+eco1_touch $enable
+foreach iterm $next_inputs {
+  $iterm disconnect
+  $iterm connect $previous
+}
+eco1_touch $previous
+lassign [dict get $stage_of [string map {\\ {}} [$anchor getName]]] chain index
+puts "eco1: [llength $order] flops join chain $chain after stage $index ([$anchor getName])"
+
+# the chain list for the scan shift simulation, with the new stages in place
+set stream [open $out/scan_chains.txt w]
+set inserted 0
+foreach line [split [string trimright $chain_text "\n"] "\n"] {
+  set fields [split [string trim $line] " "]
+  if {[lindex $fields 0] eq "chain" && [lindex $fields 1] eq $chain} {
+    set line "chain $chain [lindex $fields 2] [expr {[lindex $fields 3] + [llength $order]}] [lindex $fields 4] [lindex $fields 5]"
+  }
+  if {[lindex $fields 0] eq "stage" && [lindex $fields 1] eq $chain && [lindex $fields 2] > $index} {
+    set polarity [lindex $fields 4]
+    if {[llength $order] % 2 == 1} {
+      set polarity [expr {$polarity eq "true" ? "inverted" : "true"}]
+    }
+    set line "stage $chain [expr {[lindex $fields 2] + [llength $order]}] [lindex $fields 3] $polarity"
+  }
+  puts $stream $line
+  if {[lindex $fields 0] eq "stage" && [lindex $fields 1] eq $chain && [lindex $fields 2] == $index} {
+    set polarity [lindex $fields 4]
+    set stage $index
+    foreach flop $order {
+      set polarity [expr {$polarity eq "true" ? "inverted" : "true"}]
+      incr stage
+      puts $stream "stage $chain $stage [$flop getName] $polarity"
+    }
+    set inserted 1
+  }
+}
+close $stream
+if {!$inserted} {
+  error "eco1: stage $index of chain $chain not found in the chain list"
+}
+
+# only the new cells are legalized, into the gaps that the fill leaves
+foreach filler $fillers {
+  odb::dbInst_destroy [$block findInst [lindex $filler 0]]
+}
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $new_cells $inst] < 0 && [$inst getPlacementStatus] in {PLACED FIRM}} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+check_placement
+
+# timing of the new logic only: every start cell is held as it is, except
+# the registers whose inputs the patch moved, which the hold repair must be
+# able to buffer
+# new nets are estimated from placement, and every start net keeps its
+# extraction, which leaves out the few pins that the patch added to it
+# (estimated from placement, the ingress and handshake nets that the patch
+# reads lost up to 17 ps of hold that they keep once routed)
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(ECO1_SPEF)
+}
+set new_nets [dict create]
+foreach inst $new_cells {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      dict set new_nets [[$iterm getNet] getName] 1
+    }
+  }
+}
+set reconnected [dict create]
+foreach line [split $patch_text "\n"] {
+  set fields [split $line "\t"]
+  if {[lindex $fields 0] eq "reconnect"} {
+    dict set reconnected [[eco1_find Inst [lindex $fields 1]] getName] 1
+  }
+}
+set held 0
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $new_cells $inst] < 0 && ![dict exists $reconnected [$inst getName]]} {
+    $inst setDoNotTouch 1
+    incr held
+  }
+}
+set held_nets 0
+foreach net [$block getNets] {
+  if {![dict exists $new_nets [$net getName]] && ![$net isSpecial]} {
+    $net setDoNotTouch 1
+    incr held_nets
+  }
+}
+puts "eco1: $held start cells and $held_nets start nets held"
+eco1_report "patched, before repair"
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay min -group_path_count 5 -format end
+report_checks -path_delay min -format full_clock
+set slew_misses [sta::max_slew_violation_count]
+set cap_misses [sta::max_capacitance_violation_count]
+puts "eco1: $slew_misses slew and $cap_misses load misses before repair"
+repair_timing -setup_margin 15 -hold_margin 5 -max_buffer_percent 2 -verbose
+repair_timing -hold -setup_margin 15 -hold_margin 5 -max_buffer_percent 2 -verbose
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch 0
+}
+foreach net [$block getNets] {
+  $net setDoNotTouch 0
+}
+eco1_report "patched, after repair"
+
+set repaired {}
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]] && [lsearch -exact $new_cells $inst] < 0} {
+    lappend repaired $inst
+    foreach iterm [$inst getITerms] {
+      eco1_touch [$iterm getNet]
+    }
+  }
+}
+puts "eco1: [llength $repaired] cells added by repair"
+detailed_placement
+check_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# the start cells stay where they were
+set moved 0
+set resized 0
+dict for {name entry} $before {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} continue
+  if {[$inst getLocation] ne [lindex $entry 1]} {
+    incr moved
+  }
+  if {[[$inst getMaster] getName] ne [lindex $entry 0]} {
+    incr resized
+  }
+}
+puts "eco1: $moved start cells moved, $resized resized"
+if {$moved > 0} {
+  error "eco1: start cells moved"
+}
+
+# only nets whose pins changed lose their wires
+set destroyed 0
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts "eco1: wires of $destroyed nets taken off, [dict size $touched] nets touched"
+
+global_route -end_incremental
+global_connect
+
+detailed_route -output_drc $::env(REPORTS_DIR)/7_eco1_drc.rpt -verbose 1
+if {![design_is_routed]} {
+  error "eco1: nets left unrouted"
+}
+set violations [detailed_route_num_drvs]
+if {$violations > 0} {
+  error "eco1: detailed route left $violations violations"
+}
+
+# the old fill goes back where it still fits, new fill takes the rest
+set restored 0
+foreach filler $fillers {
+  lassign $filler name master location orient
+  set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+  $inst setOrient $orient
+  $inst setLocation {*}$location
+  $inst setPlacementStatus PLACED
+  incr restored
+}
+set rows [dict create]
+foreach inst [concat $new_cells $repaired] {
+  set box [$inst getBBox]
+  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax]]
+}
+set overlapped 0
+foreach filler $fillers {
+  set other [$block findInst [lindex $filler 0]]
+  set box [$other getBBox]
+  if {![dict exists $rows [$box yMin]]} continue
+  foreach span [dict get $rows [$box yMin]] {
+    if {[$box xMin] < [lindex $span 1] && [$box xMax] > [lindex $span 0]} {
+      odb::dbInst_destroy $other
+      incr overlapped
+      break
+    }
+  }
+}
+puts "eco1: [expr {$restored - $overlapped}] fill cells kept, $overlapped under new cells removed"
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+write_db $out/6_1_fill.odb
+file copy -force $::env(ECO1_SDC) $out/6_1_fill.sdc
+puts "eco1: [expr {[clock seconds] - $start_time}] s"

@@ -1,0 +1,52 @@
+include = ["signoff/rdu_eco1.limits.toml", "signoff/rdu.common.toml"]
+design = "eco/rdu_eco1.design.json"
+
+[files]
+synth = "build/rdu/results/asap7/rdu/eco1/1_2_yosys.v"
+odb = "build/rdu/results/asap7/rdu/eco1/6_final.odb"
+gds = "build/rdu/results/asap7/rdu/eco1/6_final.gds"
+
+# the change is made on release 1.3's final database
+[frozen]
+start = "build/rdu/results/asap7/rdu/eco/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+
+# layout changes
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 3000
+
+[[goal]]
+figure = "cells_added"
+
+[[goal]]
+figure = "cells_removed"
+
+[[goal]]
+figure = "cells_resized"
+
+# slack targets of the eco stage, in both modes
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.015
+
+[[goal]]
+figure = "setup_slack_shift_SS_ns"
+min = 0.015
+
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min = 0.005
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min = 0.005
+
+# workload power at TT
+[[goal]]
+figure = "power_mw"
+max = 87.5
