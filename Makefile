@@ -60,7 +60,7 @@ stage = if [ -f $(RESULTS)/$(3) ] && [ "$$(cat $(STAMPS)/$(1) 2>/dev/null)" = "$
 	fi
 
 .PHONY: all synth floorplan place cts route final gds eco handoff signoff clean
-all: eco
+all: eco1
 
 synth:
 	@test -n "$(RTL)" || { echo "no rtl in $(RTL_DIR)"; exit 1; }
@@ -105,16 +105,17 @@ eco: gds
 		echo $(eco_key) > $(STAMPS)/eco; \
 	fi
 
-# views for chip integration, each timing session with one corner loaded
+# views for chip integration from the eco's database, each timing session
+# with one corner loaded
 HANDOFF = build/handoff
 HANDOFF_WORK = $(HANDOFF)/work
-HANDOFF_RUN = $(ORFS) FLOW_VARIANT=eco HANDOFF_DIR=$(abspath $(HANDOFF)) HANDOFF_WORK=$(abspath $(HANDOFF_WORK)) \
+HANDOFF_RUN = $(ORFS) FLOW_VARIANT=eco1 HANDOFF_DIR=$(abspath $(HANDOFF)) HANDOFF_WORK=$(abspath $(HANDOFF_WORK)) \
 	RUN_SCRIPT=$(ROOT)/flow/handoff.tcl run
 
-handoff: eco
+handoff: eco1
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF_WORK)
-	cp $(ECO_RESULTS)/6_final.gds $(HANDOFF)/rdu.gds
-	cp $(ECO_RESULTS)/6_final.v $(HANDOFF)/rdu.v
+	cp $(ECO1_RESULTS)/6_final.gds $(HANDOFF)/rdu.gds
+	cp $(ECO1_RESULTS)/6_final.v $(HANDOFF)/rdu.v
 	cp constraints/rdu_flow.sdc constraints/rdu_func.sdc constraints/rdu_shift.sdc $(HANDOFF)/
 	sed '/^set_driving_cell/d' constraints/rdu_flow.sdc > $(HANDOFF_WORK)/rdu_flow.sdc
 	cp constraints/rdu_func.sdc $(HANDOFF_WORK)/
@@ -136,21 +137,31 @@ handoff: eco
 		test -s $(HANDOFF)/$$report || { echo "handoff: $$report is missing"; exit 1; }; \
 	done
 
-# sign-off and the project's own checks all run, and any failure fails the target
+# sign-off and the project's own checks all run, on the base and on the eco,
+# and any failure fails the target. The base's sign-off runs beside the eco
+# stage, which needs only the base's database.
 SIGNOFF_OUT = build/signoff/rdu
 FINAL_ODB = $(ECO_RESULTS)/6_final.odb
 # --record writes runs/signoff.csv from this run, for a release run
 SIGNOFF_FLAGS ?=
 
-signoff: eco handoff
+signoff: eco
 	@status=0; \
-	signoff run signoff/rdu.toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) > $(BUILD)/signoff.log 2>&1; \
+	signoff run signoff/rdu.toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) > $(BUILD)/signoff.log 2>&1 & \
+	base=$$!; \
+	$(MAKE) --no-print-directory eco1 handoff || status=1; \
+	wait $$base; \
 	tail -n 1 $(BUILD)/signoff.log; \
 	tail -n 1 $(BUILD)/signoff.log | grep -q -E '^SIGNOFF (PASS|OPEN)' || status=1; \
 	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(ECO_RESULTS)/6_final.v || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	$(MAKE) --no-print-directory check-vt CHECK_ODB=$(FINAL_ODB) || status=1; \
 	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(FINAL_ODB) || status=1; \
+	test $$status -eq 0 -o -f $(ECO1_FINAL_ODB) || exit $$status; \
+	signoff run signoff/rdu_eco1.toml --out $(ECO1_SIGNOFF_OUT) $(SIGNOFF_FLAGS) > $(BUILD)/signoff_eco1.log 2>&1; \
+	tail -n 1 $(BUILD)/signoff_eco1.log; \
+	tail -n 1 $(BUILD)/signoff_eco1.log | grep -q -E '^SIGNOFF (PASS|OPEN)' || status=1; \
+	$(MAKE) --no-print-directory eco1-checks || status=1; \
 	exit $$status
 
 clean:

@@ -321,28 +321,32 @@ No register of the start is removed, and no clock gate, SRAM input or output por
 Finding the patch
 ~~~~~~~~~~~~~~~~~
 
-No tool in the flow computes a functional patch, so ``scripts/eco_cones.py`` derives it from the routed netlist (``6_final.v`` of the base's ECO stage) and the new synthesis. Registers are matched by name, without the cell suffix that synthesis appends, and the few registers that synthesis left unnamed are matched by the order in which it numbered them. Both netlists are simulated on 8,192 patterns with equal values on every register, SRAM output and input port. A quarter of the patterns hold every bus at a value below 64, so that address decodes of a few bits are reached. Every endpoint (register and clock-gate data pin, SRAM input, output port) that simulation finds equal is then proved equal by a SAT sweep of a miter of both cones (Yosys with ABC's ``fraig``), and an endpoint that the sweep leaves open counts as changed. On run p13 simulation found 37 changed endpoints and the proof another 64, the counter 4 bits above bit 2, whose change needs a late duplicate with a 16-bit tag match.
+No tool in the flow computes a functional patch, so ``scripts/eco_cones.py`` derives it from the routed netlist (``6_final.v`` of the base's ECO stage) and the new synthesis. Registers are matched by name, without the cell suffix that synthesis appends, and the few registers that synthesis left unnamed are matched by the order in which it numbered them. Both netlists are simulated on 8,192 patterns with equal values on every register, SRAM output and input port. A quarter of the patterns hold every bus at a value below 64, so that decodes of the word index (word 25 is 0x064) and of small counts are reached. Every endpoint (register and clock-gate data pin, SRAM input, output port) that simulation finds equal is then proved equal by a SAT sweep of a miter of both cones (Yosys with ABC's ``fraig``), and an endpoint that the sweep leaves open counts as changed. On run p13 simulation found 37 changed endpoints (``response_data``, ``axi_rdata`` bits 1:0 and counter 4 bits 2:0), and the proof another 64: counter 4 bits 31:3, whose change needs a late duplicate with a 16-bit tag match, and the 35 AXI registers whose change needs a read of word 25 while no write waits.
 
 The patch of a changed endpoint is the new netlist's fan-in cone, copied gate by gate back to the first net that already exists in the routed netlist with the same value, or with the inverted value through a new inverter. Each such stop is proved equal in the same way before it is used, and a refused stop lets the cone go one gate further. Gate and net names are new (``eco1_cell``, ``eco1_net``). Cells of the old cones that no longer drive anything are removed, back to the registers. On run p13 the patch is 814 cells (710 logic cells and 104 inverters) and removes 503.
 
 Placement
 ~~~~~~~~~
 
-Each new cell starts at the mean place of the pins that it meets, repeated eight times so that cells that meet only new cells settle between their neighbours. The fill cells are lifted, every start cell is locked, and detailed placement legalizes the new cells alone into the gaps. Old fill goes back afterwards wherever no new cell lies, and new fill takes the rest, so no start cell moves. A start net whose driver is within 40 ps of the setup target before the change (29 on run p13, mostly in the tracker's classification) meets the patch through one BUFx2, so that its delay grows by one small pin instead of the patch's loads and wire.
+Each new cell starts at the mean place of the pins that it meets, repeated eight times so that cells that meet only new cells settle between their neighbours. The fill cells are lifted, every start cell is locked, and detailed placement legalizes the new cells alone into the gaps, each with one clear site on either side. A new cell that abutted a start cell took the last access point of that cell's scan enable pin in the first trial, and the detailed route stopped on it (DRT-1231). Old fill goes back afterwards wherever no new cell lies, and new fill takes the rest, so no start cell moves.
+
+A start net whose driver is within 40 ps of setup before the change (29 on run p13, mostly in the tracker's classification and the handshake reset) meets the patch through one BUFx2 placed beside its driver, so that the net carries one small pin more and none of the patch's wire. A net whose worst path ends at a register that the patch takes over is not tapped, because there the buffer would only lengthen the changed path (16 of the 29, on the register read path).
 
 Clock tree and scan
 ~~~~~~~~~~~~~~~~~~~
 
-The 32 new flops go on the leaf net of the nearest register of the core register tree (``clknet_leaf_*_clk_regs``), with no new clock buffer. A leaf takes no more sinks than the fullest leaf of the tree already has (18), so the leaves' delay and slew stay inside what the balance covers. The flops are scan flops (SDFHx1) and join one chain after the nearest scanned register, in nearest-neighbour order, with that register's scan enable. The chain grows by 32 stages, no scan port is added, and the chain list for the scan shift simulation is written again with the new stages and their polarity.
+The 32 new flops go on the leaf nets of the free register tree (``clknet_leaf_*_clk_regs``), which holds no port register and no clock gate. Each takes the leaf of the nearest register on that tree whose leaf still has fewer sinks than the fullest leaf of the tree (18), so the leaves' load stays inside what the balance was built for, and no clock buffer is added. The flops are scan flops (SDFHx1) and join one chain after the nearest scanned register of that tree, in nearest-neighbour order. The step into the first new flop and the scan enable of all 32 each come through a buffer of their own, so that the step is a new net that hold repair may pad, and the start's scan enable net gains one load. The chain grows by 32 stages, an even number of inverting stages, so the polarity of the later stages is unchanged. No scan port is added, and the chain list for the scan shift simulation is written again with the new stages.
 
 Timing and routing
 ~~~~~~~~~~~~~~~~~~
 
-The ECO session reads the base's extracted parasitics and keeps them for every net whose pins did not change; the changed nets are estimated from placement. Every start cell and start net is held (dont_touch) while ``repair_timing`` works to 15 ps of setup and 5 ps of hold, so repair sizes and buffers only the new logic. Only nets whose pins changed or moved lose their wires, and the incremental global route and the detailed route route them again. The target is at most 3,000 rerouted nets and 30 minutes for the stage at 8 threads.
+The ECO session reads the base's extracted parasitics for every start net, and new nets are estimated from placement. A start net that the patch changed keeps its extraction, which misses only the pins that the patch added, because a placement estimate of those nets made the handshake reset's hold paths 17 ps worse than they are once routed. Every start cell is held (dont_touch) except the registers whose inputs the patch moved, and every start net except those whose pins changed, while ``repair_timing`` works to 25 ps of setup and 10 ps of hold. These are the block's targets plus the falls that the repair margins allow for, so repair sizes and buffers only the new logic and the nets that are routed again anyway.
 
-The register read path was run p13's worst setup path (``u_regs.access_word[0]`` to ``u_regs.response_data[1]``, +19.8 ps at SS). Revision 2 adds one input to the counter read multiplexer, so the patched ``response_data`` cone is one level deeper in the counter branch. The decode of ``access_word`` is tapped if it is critical, and the repair sizes the new cone's cells, which synthesis gives at strength one.
+Only nets whose pins changed or moved lose their wires, and the incremental global route and the detailed route route them again. Every pin of those nets must have an access point after placement, which is checked before the detailed route starts. The target is at most 3,000 rerouted nets and 30 minutes for the stage at 8 threads.
+
+The register read path was run p13's worst setup path (``u_regs.access_word[0]`` to ``u_regs.response_data[1]``, +19.8 ps at SS). Revision 2 adds one input to the counter read multiplexer, so the patched ``response_data`` cone is up to one level deeper in the counter branch. Its start nets are not tapped, and the repair sizes the new cone's cells, which synthesis gives at strength one.
 
 Sign-off
 ~~~~~~~~
 
-``signoff/rdu_eco1.toml`` holds the same limits under the ECO's name and a ``[frozen]`` table against the base's final database that keeps the ports, pins, pin order, outline, placement and clock tree. Its ``except`` list names the removed cells and the new flops. Its goals hold no moved cell, at most 3,000 rerouted nets, the slack targets of release 1.3 in both modes and the power limit, and record the added, removed and resized cells.
+``signoff/rdu_eco1.toml`` holds the same limits under the ECO's name and a ``[frozen]`` table against the base's final database that keeps the ports, pins, pin order, outline, placement and clock tree. Its ``except`` list names the removed cells and the new flops. Its goals hold no moved cell, at most 3,000 rerouted nets, the slack targets of release 1.3 in both modes (15 ps of setup at SS, 5 ps of hold at FF) and the workload power target of 87.5 mW at TT, and record the added, removed and resized cells. Equivalence is proved against the patched RTL's synthesis, and the RTL check compares the final netlist with the patched RTL itself.

@@ -89,7 +89,11 @@ foreach name [dict keys $tapped] {
       }
       set slack [get_property $pin slack_max]
       if {$slack ne "" && $slack < 40} {
-        dict set critical [$net getName] $slack
+        set endpoints {}
+        foreach path [find_timing_paths -through $pin -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max 40] {
+          lappend endpoints [file dirname [get_full_name [$path pin]]]
+        }
+        dict set critical [$net getName] [list $slack $endpoints]
       }
     }
   }
@@ -145,31 +149,15 @@ foreach line [split $patch_text "\n"] {
   }
 }
 puts "eco1: [llength $added_cells] cells and [llength $added_registers] registers added"
-
-# a critical start net meets the patch through one buffer, so that it carries
-# one small pin more and none of the patch's wire
-set taps 0
-dict for {name slack} $critical {
-  set net [$block findNet $name]
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[lsearch -exact $added_cells [$iterm getInst]] >= 0} {
-      lappend loads $iterm
-    }
+set reconnected [dict create]
+foreach line [split $patch_text "\n"] {
+  set fields [split $line "\t"]
+  if {[lindex $fields 0] eq "reconnect"} {
+    dict set reconnected [string map {\\ {}} [[eco1_find Inst [lindex $fields 1]] getName]] 1
   }
-  if {[llength $loads] == 0} continue
-  set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] eco1_tap_$taps]
-  set branch [odb::dbNet_create $block eco1_tap_net_$taps]
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $branch
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $branch
-  }
-  lappend added_cells $buffer
-  incr taps
 }
-puts "eco1: $taps taps on critical start nets"
+
+
 
 # logic left without loads goes, back to the registers
 set removed {}
@@ -211,6 +199,46 @@ while {[llength $queue] > 0} {
   odb::dbNet_destroy $net
 }
 puts "eco1: [llength $removed] cells without loads removed"
+
+# a critical start net meets the patch through one buffer beside its driver,
+# so that it carries one small pin more and none of the patch's wire, unless
+# its critical paths all end at registers that the patch takes over, where
+# the buffer would only lengthen them
+set taps 0
+set tapped_cells {}
+dict for {name entry} $critical {
+  lassign $entry slack endpoints
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  set kept [lsearch -all -inline -not -exact [lmap endpoint $endpoints {dict exists $reconnected [string map {\\ {}} $endpoint]}] 1]
+  if {[llength $kept] == 0} {
+    puts "eco1: [$net getName] ($slack ps) is not tapped, its critical paths all end at registers that the patch takes over"
+    continue
+  }
+  set loads {}
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[lsearch -exact $added_cells [$iterm getInst]] >= 0} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] == 0 || $driver eq ""} continue
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] eco1_tap_$taps]
+  set branch [odb::dbNet_create $block eco1_tap_net_$taps]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $branch
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $branch
+  }
+  $buffer setLocation {*}[$driver getLocation]
+  $buffer setPlacementStatus PLACED
+  lappend tapped_cells $buffer
+  incr taps
+}
+puts "eco1: $taps taps on critical start nets"
 
 # new cells start at the mean place of the pins they meet
 set placed_pins {}
@@ -260,6 +288,7 @@ foreach inst $new_cells {
     error "eco1: [$inst getName] meets no placed pin"
   }
 }
+set new_cells [concat $new_cells $tapped_cells]
 
 # new flops take the clock leaf of the nearest register of their clock, and
 # a leaf takes no more sinks than the fullest leaf of the tree has, so that
@@ -353,18 +382,34 @@ foreach iterm [$anchor_out getITerms] {
 if {[llength $next_inputs] > 1} {
   error "eco1: [$anchor getName] feeds [llength $next_inputs] scan inputs"
 }
-set enable [[$anchor findITerm SE] getNet]
-set previous $anchor_out
+# the step into the new flops and their scan enable each get a buffer of
+# their own, so that the step is a new net that hold repair may pad and the
+# enable net of the start keeps its load
+set step_buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] eco1_scan_step]
+set step_net [odb::dbNet_create $block eco1_scan_step_net]
+[$step_buffer findITerm A] connect $anchor_out
+[$step_buffer findITerm Y] connect $step_net
+set enable_buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_L] eco1_scan_enable]
+set enable [odb::dbNet_create $block eco1_scan_enable_net]
+[$enable_buffer findITerm A] connect [[$anchor findITerm SE] getNet]
+[$enable_buffer findITerm Y] connect $enable
+foreach buffer [list $step_buffer $enable_buffer] {
+  $buffer setLocation {*}[[lindex $order 0] getLocation]
+  $buffer setPlacementStatus PLACED
+  lappend new_cells $buffer
+}
+eco1_touch $anchor_out
+eco1_touch [[$anchor findITerm SE] getNet]
+set previous $step_net
 foreach flop $order {
   [$flop findITerm SI] connect $previous
   [$flop findITerm SE] connect $enable
-  eco1_touch $previous
   set previous [[$flop findITerm QN] getNet]
 }
-eco1_touch $enable
 foreach iterm $next_inputs {
   $iterm disconnect
   $iterm connect $previous
+  dict set reconnected [string map {\\ {}} [[$iterm getInst] getName]] 1
 }
 eco1_touch $previous
 lassign [dict get $stage_of [string map {\\ {}} [$anchor getName]]] chain index
@@ -411,6 +456,11 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
   }
 }
+
+# a new cell keeps a site clear on each side, because one that abutted a
+# start cell took the last access point of its scan enable pin in trial e1
+# (DRT-1231 fourteen minutes into the detailed route)
+set_placement_padding -instances [lmap inst $new_cells {sta::find_instance [$inst getName]}] -left 1 -right 1
 detailed_placement
 check_placement
 
@@ -433,16 +483,9 @@ foreach inst $new_cells {
     }
   }
 }
-set reconnected [dict create]
-foreach line [split $patch_text "\n"] {
-  set fields [split $line "\t"]
-  if {[lindex $fields 0] eq "reconnect"} {
-    dict set reconnected [[eco1_find Inst [lindex $fields 1]] getName] 1
-  }
-}
 set held 0
 foreach inst [$block getInsts] {
-  if {[lsearch -exact $new_cells $inst] < 0 && ![dict exists $reconnected [$inst getName]]} {
+  if {[lsearch -exact $new_cells $inst] < 0 && ![dict exists $reconnected [string map {\\ {}} [$inst getName]]]} {
     $inst setDoNotTouch 1
     incr held
   }
@@ -459,11 +502,17 @@ eco1_report "patched, before repair"
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
 report_checks -path_delay min -format full_clock
+report_checks -path_delay max -format full_clock
 set slew_misses [sta::max_slew_violation_count]
 set cap_misses [sta::max_capacitance_violation_count]
 puts "eco1: $slew_misses slew and $cap_misses load misses before repair"
-repair_timing -setup_margin 15 -hold_margin 5 -max_buffer_percent 2 -verbose
-repair_timing -hold -setup_margin 15 -hold_margin 5 -max_buffer_percent 2 -verbose
+# the resizer stops with an error where a move would touch a held cell
+# (RSZ-3006, RSZ-3009), so each pass stands as far as it got
+foreach arguments {{} {-hold}} {
+  if {[catch {repair_timing {*}$arguments -setup_margin 25 -hold_margin 10 -max_buffer_percent 2 -verbose} message]} {
+    puts "eco1: repair_timing $arguments stopped: $message"
+  }
+}
 foreach inst [$block getInsts] {
   $inst setDoNotTouch 0
 }
@@ -523,8 +572,59 @@ puts "eco1: wires of $destroyed nets taken off, [dict size $touched] nets touche
 
 global_route -end_incremental
 global_connect
+write_db $out/7_eco1_placed.odb
 
-detailed_route -output_drc $::env(REPORTS_DIR)/7_eco1_drc.rpt -verbose 1
+# every pin that the route must reach has an access point before the route
+# starts, so a blocked pin stops the stage at once
+pin_access
+set blocked 0
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net isSpecial]} continue
+  foreach iterm [$net getITerms] {
+    if {[llength [$iterm getPrefAccessPoints]] == 0} {
+      puts "eco1: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no access point"
+      incr blocked
+    }
+  }
+}
+if {$blocked > 0} {
+  error "eco1: $blocked pins of the nets to route have no access point"
+}
+
+# the router stops on a pin without an access point of a net that the patch
+# did not touch (DRT-1231, the scan enable of u_tracker.g_slot[7].tag[8] in
+# trials e1 and e2, far from every new cell), so that net loses its wires
+# too and the route runs again
+set log_file $::env(LOG_DIR)/7_eco1.log
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -no_pin_access -output_drc $::env(REPORTS_DIR)/7_eco1_drc.rpt -verbose 1} message]} {
+    break
+  }
+  if {$attempt == 3 || ![string match *1231* $message]} {
+    error "eco1: detailed route stopped on attempt $attempt: $message"
+  }
+  set stream [open $log_file]
+  set text [read $stream]
+  close $stream
+  set freed 0
+  foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+    set inst [$block findInst [file dirname $pin]]
+    if {$inst eq "NULL"} {
+      error "eco1: no instance for the pin $pin"
+    }
+    set net [[$inst findITerm [file tail $pin]] getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      dict set touched [$net getName] 1
+      incr freed
+      puts "eco1: [$net getName] loses its wires, for $pin"
+    }
+  }
+  if {$freed == 0} {
+    error "eco1: detailed route stopped on a pin without an access point, and no net was left to free"
+  }
+}
 if {![design_is_routed]} {
   error "eco1: nets left unrouted"
 }
@@ -549,12 +649,14 @@ foreach inst [concat $new_cells $repaired] {
   dict lappend rows [$box yMin] [list [$box xMin] [$box xMax]]
 }
 set overlapped 0
+set fill_removed {}
 foreach filler $fillers {
   set other [$block findInst [lindex $filler 0]]
   set box [$other getBBox]
   if {![dict exists $rows [$box yMin]]} continue
   foreach span [dict get $rows [$box yMin]] {
     if {[$box xMin] < [lindex $span 1] && [$box xMax] > [lindex $span 0]} {
+      lappend fill_removed [$other getName]
       odb::dbInst_destroy $other
       incr overlapped
       break
@@ -565,6 +667,24 @@ puts "eco1: [expr {$restored - $overlapped}] fill cells kept, $overlapped under 
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
+
+# what sign-off's frozen check is told to expect
+set stream [open $out/eco1_changes.txt w]
+foreach name $removed {
+  puts $stream "removed $name"
+}
+foreach name $fill_removed {
+  puts $stream "fill $name"
+}
+foreach flop $added_registers {
+  puts $stream "register [$flop getName]"
+}
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]] && [[$inst getMaster] getType] ne "CORE_SPACER"} {
+    puts $stream "added [$inst getName]"
+  }
+}
+close $stream
 
 write_db $out/6_1_fill.odb
 file copy -force $::env(ECO1_SDC) $out/6_1_fill.sdc

@@ -72,3 +72,20 @@ eco1: eco eco1-synth
 		echo "eco1: $$(( $$(date +%s) - start )) s from the patch to the stream-out" | tee $(ECO1_RESULTS)/eco1_time.txt && \
 		echo $$key > $(STAMPS)/eco1; \
 	fi
+
+# the project's own checks on the eco: scan shift through every chain of its
+# netlist, four-state simulation of the patched rtl, slvt share, floorplan and
+# scan targets
+ECO1_FINAL_ODB = $(ECO1_RESULTS)/6_final.odb
+ECO1_SIGNOFF_OUT = build/signoff/rdu_eco1
+
+.PHONY: eco1-checks
+
+eco1-checks:
+	@status=0; \
+	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(ECO1_RESULTS)/6_final.v SCAN_CHAINS=$(ECO1_RESULTS)/scan_chains.txt \
+		SCAN_WORK=build/scan/eco1 || status=1; \
+	$(MAKE) --no-print-directory xcheck BENCH_RTL="$(eco1_rtl) sim/fakeregfile_128x64.sv" BENCH_DIR=$(ECO1)/bench || status=1; \
+	$(MAKE) --no-print-directory check-vt CHECK_ODB=$(ECO1_FINAL_ODB) || status=1; \
+	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(ECO1_FINAL_ODB) || status=1; \
+	exit $$status

@@ -1,6 +1,6 @@
 HANDOFF_COMPARE_DIR ?= $(HANDOFF)
 HANDOFF_COMPARE_WORK ?= build/handoff_compare
-HANDOFF_COMPARE_ODB ?= $(FINAL_ODB)
+HANDOFF_COMPARE_ODB ?= $(ECO1_FINAL_ODB)
 HANDOFF_COMPARE_OPENROAD ?= openroad
 
 # the view's constraints are the copy that the hand-off wrote its Liberty from
@@ -49,8 +49,8 @@ handoff-compare:
 # figures must name the run they come from
 FIGURES_RUN ?=
 FIGURES_LATENCY ?=
-FIGURES_SCAN_CHAINS ?= $(RESULTS)/scan_chains.txt
-FIGURES_SIGNOFF ?= $(SIGNOFF_OUT)
+FIGURES_SCAN_CHAINS ?= $(ECO1_RESULTS)/scan_chains.txt
+FIGURES_SIGNOFF ?= $(ECO1_SIGNOFF_OUT)
 FIGURES_CONSTRAINTS ?= $(HANDOFF)
 
 .PHONY: integration-figures

@@ -644,19 +644,15 @@ def main():
             continue
         by_value[value].append(net)
 
+    # a stop goes to the least loaded of the equal nets, so that the patch's
+    # loads spread over the buffer tree that the flow built for the value,
+    # and never behind a hold buffer, which would delay the new path
+    taken = defaultdict(int)
+
     def preference(net):
         driver = base.drivers.get(net)
-        if driver is None:
-            return (3, net)
-        master = base.cells[driver[0]][0]
-        if kind(master) == 'flop':
-            return (0, net)
-        if re.match(r'(BUF|HB)', master):
-            return (2, net)
-        return (1, net)
-
-    for value in by_value:
-        by_value[value].sort(key=preference)
+        held = driver is not None and driver[0].startswith('hold')
+        return (held, len(base.loads[net]) + taken[net], net)
 
     new_register_nets = {}
     for name, (master, pins) in new.cells.items():
@@ -680,6 +676,7 @@ def main():
         patch = []
         seen = set()
         trial = []
+        taken.clear()
 
         def visit(net):
             if net in seen or net in stops:
@@ -713,13 +710,15 @@ def main():
             options = [(net, candidate, False) for candidate in by_value.get(value, [])]
             options += [(net, candidate, True) for candidate in by_value.get(MASK ^ value, [])]
             options = [option for option in options if option not in refused]
-            for option in options:
-                if option in proved:
-                    stops[net] = ('candidate', option[1], option[2])
-                    return
+            ready = sorted((option for option in options if option in proved), key=lambda option: preference(option[1]))
+            if ready:
+                stops[net] = ('candidate', ready[0][1], ready[0][2])
+                taken[ready[0][1]] += len(new.loads[net])
+                return
             if options:
+                options.sort(key=lambda option: preference(option[1]))
                 stops[net] = ('candidate', options[0][1], options[0][2])
-                trial.extend(options[:4])
+                trial.extend(options[:16])
                 return
             seen.add(net)
             patch.append(name)

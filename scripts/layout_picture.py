@@ -6,7 +6,8 @@ boxes, png, width, height = sys.argv[1], sys.argv[2], int(sys.argv[3]), int(sys.
 
 # placement classes
 colors = {"die": 0x404040, "core": 0x808080, "macro": 0xb0b0b0, "flop": 0x3070ff, "logic": 0x30c050,
-          "buffer": 0xffb000, "tap": 0xff3030, "gate": 0xff00ff, "fill": 0x606060, "pin": 0xffffff}
+          "buffer": 0xffb000, "tap": 0xff3030, "gate": 0xff00ff, "fill": 0x606060, "pin": 0xffffff,
+          "eco": 0x00ffff}
 
 layout = db.Layout()
 layout.dbu = 0.001
