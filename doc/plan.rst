@@ -323,7 +323,7 @@ Finding the patch
 
 No tool in the flow computes a functional patch, so ``scripts/eco_cones.py`` derives it from the routed netlist (``6_final.v`` of the base's ECO stage) and the new synthesis. Registers are matched by name, without the cell suffix that synthesis appends, and the few registers that synthesis left unnamed are matched by the order in which it numbered them. Both netlists are simulated on 8,192 patterns with equal values on every register, SRAM output and input port. A quarter of the patterns hold every bus at a value below 64, so that decodes of the word index (word 25 is 0x064) and of small counts are reached. Every endpoint (register and clock-gate data pin, SRAM input, output port) that simulation finds equal is then proved equal by a SAT sweep of a miter of both cones (Yosys with ABC's ``fraig``), and an endpoint that the sweep leaves open counts as changed. On run p13 simulation found 37 changed endpoints (``response_data``, ``axi_rdata`` bits 1:0 and counter 4 bits 2:0), and the proof another 64: counter 4 bits 31:3, whose change needs a late duplicate with a 16-bit tag match, and the 35 AXI registers whose change needs a read of word 25 while no write waits.
 
-The patch of a changed endpoint is the new netlist's fan-in cone, copied gate by gate back to the first net that already exists in the routed netlist with the same value, or with the inverted value through a new inverter. Each such stop is proved equal in the same way before it is used, and a refused stop lets the cone go one gate further. Gate and net names are new (``eco1_cell``, ``eco1_net``). Cells of the old cones that no longer drive anything are removed, back to the registers. On run p13 the patch is 814 cells (710 logic cells and 104 inverters) and removes 503.
+The patch of a changed endpoint is the new netlist's fan-in cone, copied gate by gate back to the first net that already exists in the routed netlist with the same value, or with the inverted value through a new inverter. Each such stop is proved equal in the same way before it is used, and a refused stop lets the cone go one gate further. Among equal nets the stop takes the one with the fewest loads, counting those that the patch has already given it, and never one behind a hold buffer, so the patch's loads spread over the buffer tree that the flow built for the value. Taken on the first net of each value, the 55 new loads of ``u_regs.apply`` and its inverse slowed the tracker's clock-gate enables by 24 ps in trial e3. Gate and net names are new (``eco1_cell``, ``eco1_net``). Cells of the old cones that no longer drive anything are removed, back to the registers. On run p13 the patch is 814 cells (710 logic cells and 104 inverters) and removes 503.
 
 Placement
 ~~~~~~~~~
@@ -340,7 +340,7 @@ The 32 new flops go on the leaf nets of the free register tree (``clknet_leaf_*_
 Timing and routing
 ~~~~~~~~~~~~~~~~~~
 
-The ECO session reads the base's extracted parasitics for every start net, and new nets are estimated from placement. A start net that the patch changed keeps its extraction, which misses only the pins that the patch added, because a placement estimate of those nets made the handshake reset's hold paths 17 ps worse than they are once routed. Every start cell is held (dont_touch) except the registers whose inputs the patch moved, and every start net except those whose pins changed, while ``repair_timing`` works to 25 ps of setup and 10 ps of hold. These are the block's targets plus the falls that the repair margins allow for, so repair sizes and buffers only the new logic and the nets that are routed again anyway.
+The ECO session reads the base's extracted parasitics for every start net, and new nets are estimated from placement. A start net that the patch changed keeps its extraction, which misses only the pins that the patch added, because a placement estimate of those nets made the handshake reset's hold paths 17 ps worse than they are once routed. Every start cell and start net is held (dont_touch), except the registers whose inputs the patch moved and the scan stage after the new flops, while ``repair_timing -hold`` works to 10 ps of hold (the 5 ps target and the fall that the repair margins allow for) with 15 ps of setup kept. So the repair pads only new nets. The patch is not repaired for setup: in trial e4 the setup repair took it from +11.9 to -52.9 ps, because each move estimates the held start nets that it meets from placement instead of their extraction. Setup of the patch therefore rests on the synthesis of its cones, the taps and the spread of its loads.
 
 Only nets whose pins changed or moved lose their wires, and the incremental global route and the detailed route route them again. Every pin of those nets must have an access point after placement, which is checked before the detailed route starts. The target is at most 3,000 rerouted nets and 30 minutes for the stage at 8 threads.
 

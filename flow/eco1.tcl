@@ -506,11 +506,20 @@ report_checks -path_delay max -format full_clock
 set slew_misses [sta::max_slew_violation_count]
 set cap_misses [sta::max_capacitance_violation_count]
 puts "eco1: $slew_misses slew and $cap_misses load misses before repair"
-# the resizer stops with an error where a move would touch a held cell
-# (RSZ-3006, RSZ-3009), so each pass stands as far as it got
-foreach arguments {{} {-hold}} {
-  if {[catch {repair_timing {*}$arguments -setup_margin 25 -hold_margin 10 -max_buffer_percent 2 -verbose} message]} {
-    puts "eco1: repair_timing $arguments stopped: $message"
+# hold only: in trial e4 the setup repair took the patch from +11.9 to
+# -52.9 ps, because each move estimates the held start nets that it meets
+# from placement, which loses their extraction. The resizer also stops with
+# an error where a move would touch a held cell (RSZ-3006, RSZ-3009), so the
+# pass stands as far as it got.
+# a pass can leave endpoints that the next one mends (trial e4), so passes
+# repeat until one adds no cell
+for {set pass 1} {$pass <= 4} {incr pass} {
+  set cells [llength [$block getInsts]]
+  if {[catch {repair_timing -hold -setup_margin 15 -hold_margin 10 -max_buffer_percent 2 -verbose} message]} {
+    puts "eco1: repair_timing -hold stopped: $message"
+  }
+  if {$pass > 1 && [llength [$block getInsts]] == $cells} {
+    break
   }
 }
 foreach inst [$block getInsts] {
