@@ -181,77 +181,77 @@ The plan was reviewed from the requirements and the plan alone, by working concr
      - The ECO repairs the new logic to the bare targets (15 ps of setup, 5 ps of hold) on estimated wires, while the repair margins derive falls of up to 22 ps of setup in the tracker and 16 ps of hold once routed.
      - serious
      - The ECO's hold repair aims at 10 ps. The setup repair was dropped after it made the patch worse in trial e4 (it estimates the held start nets from placement), and no second repair on the extracted layout was added, because any repair after the route costs another detailed route of the stage.
-     - sign-off setup and hold of run e5
+     - sign-off setup and hold in the release 1.4 run (not yet built)
    * - E2
      - The register read path starts at +19.8 ps. A tap buffer on ``access_word`` and one more multiplexer level would take it far under 15 ps.
      - serious
      - A start net is not tapped where its critical paths all end at registers that the patch takes over (16 of 29 nets on run p13, all on the read path). The counter multiplexer is the new synthesis's own, and the repair sizes its cells.
-     - sign-off setup of run e5 (read path slack in its record)
+     - sign-off setup of the release 1.4 run (not yet built)
    * - E3
      - The first step into the new flops hangs on the output net of a start register, which the hold repair may not touch, and may come from an early group.
      - serious
      - The step goes through a new buffer, so it is a new net that hold repair may pad, and the chain is entered from the free register tree only, never from a port-register leaf or a ``clk_axi`` register. The chain's next stage is free for hold repair too.
-     - sign-off hold in shift mode and ``make scan-sim`` on the ECO netlist, run e5
+     - sign-off hold in shift mode and ``make scan-sim`` on the ECO netlist, in the release 1.4 run (not yet built)
    * - E4
      - Unnamed registers matched by the order of their numbers pair the wrong flops if the change adds one of them early in the numbering, and every proof still passes.
      - serious
      - The order match stops when the counts differ. A shifted pair would also fail sign-off's ``equiv`` and ``rtl`` checks, which compare the final netlist with the patched RTL's synthesis and with the patched RTL. On run p13 the seven unnamed registers keep their order (three groups of the same cells).
-     - sign-off ``equiv`` and ``rtl`` of run e5
+     - sign-off ``equiv`` and ``rtl`` in the release 1.4 run (not yet built)
    * - E5
      - A new flop on a port-register leaf would capture 30 ps early and delay the port registers.
      - serious
      - The flops take leaves of the free register tree only (``clknet_leaf_*_clk_regs``), which holds no port register.
-     - ``make clock-latency`` and sign-off port budgets, run e5
+     - ``make clock-latency`` and sign-off port budgets, in the release 1.4 run (not yet built)
    * - E6
      - A leaf that gains sinks grows later, and nothing measures it again.
      - minor
      - A leaf takes no more sinks than the fullest leaf of the tree (18). The balanced spread is measured again on the ECO's extraction.
-     - ``make clock-latency`` on the ECO database, run e5
+     - ``make clock-latency`` on the ECO database, in the release 1.4 run (not yet built)
    * - E7
      - 32 more loads on the start's scan enable net break the flow's fanout limit where no repair may act.
      - serious
      - The new flops' scan enable comes from a new BUFx4, so the start net gains one load.
-     - sign-off slew and load, run e5
+     - sign-off slew and load, in the release 1.4 run (not yet built)
    * - E8
      - Start nets that the patch changes lose or gain loads but may not be buffered by the repair.
      - minor
-     - None. The resizer stops with an error when a move touches a held cell next to a free net (RSZ-3006 in trial e2), so start nets stay held and their slack is judged at sign-off.
-     - sign-off setup and hold, run e5
+     - None. The resizer stops with an error when a move touches a held cell next to a free net (RSZ-3006 in the starts before trial e2), so start nets stay held and their slack is judged at sign-off.
+     - sign-off setup and hold, in the release 1.4 run (not yet built)
    * - E9
      - A tap buffer placed like any other new cell can land tens of microns from its driver.
      - minor
      - A tap is placed beside its driver and is legalized from there.
-     - sign-off setup, run e5
+     - sign-off setup, in the release 1.4 run (not yet built)
    * - E10
      - Among several equal start nets the patch may pick one behind a hold buffer or on a scan step.
      - minor
      - A stop takes the least loaded of the equal nets, counting the patch's own loads, and never one behind a hold buffer.
-     - sign-off setup, run e5
+     - sign-off setup, in the release 1.4 run (not yet built)
    * - E11
      - New cells under kept wires force the router to rip up start nets.
      - minor
      - None beforehand. The rerouted nets are counted by sign-off's ``nets_rerouted`` against 3,000.
-     - sign-off ``frozen`` figures, run e5
+     - sign-off ``frozen`` figures, in the release 1.4 run (not yet built)
    * - E12
      - The ECO adds about 370 cells to a layout at the 54% utilization limit.
      - minor
      - Utilization after the ECO is reported beside the base's pending row, which stays open.
-     - ``make check-floorplan`` on the ECO database, run e5
+     - ``make check-floorplan`` on the ECO database, in the release 1.4 run (not yet built)
    * - E13
      - One chain grows by 32 stages and may cross clocks.
      - minor
      - The chain is entered from a ``clk`` register of the free tree, so it keeps one clock. The lengths are in the floorplan check's chain report.
-     - ``make check-floorplan`` and ``make scan-sim``, run e5
+     - ``make check-floorplan`` and ``make scan-sim``, in the release 1.4 run (not yet built)
    * - E14
      - Equivalence against a netlist does not check the patched RTL itself.
      - minor
      - Sign-off's ``rtl`` check compares the final netlist with the patched RTL.
-     - sign-off ``rtl``, run e5
+     - sign-off ``rtl``, in the release 1.4 run (not yet built)
    * - E15
      - The frozen table keeps the clock tree while leaf nets gain sinks, and removed fill is not excepted.
      - minor
      - The ECO stage writes the list of removed cells, removed fill and new flops, from which the ``except`` list is made.
-     - sign-off ``frozen``, run e5
+     - sign-off ``frozen``, in the release 1.4 run (not yet built)
    * - E16
      - The changed-endpoint counts did not add up.
      - minor
@@ -266,7 +266,7 @@ The plan was reviewed from the requirements and the plan alone, by working concr
      - Kept parasitics are stale next to new wires.
      - minor
      - None in the ECO. Sign-off extracts the whole layout.
-     - sign-off, run e5
+     - sign-off, in the release 1.4 run (not yet built)
    * - E19
      - The changed-register list holds only if a write to 0x064 stays refused.
      - minor

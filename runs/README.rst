@@ -147,10 +147,60 @@ Every run is at ``CHILDREN`` = 32 with 8 threads, timed at SS with the flow SDC 
      - 0 after detailed route, and 0 after the ECO stage's repair and route; sign-off DRC, LVS and routing pass
      - 8,571 (design area 10,912 with macros, 54.1%)
      - ``p13_release_1_3.rst``
+   * - e1
+     - ECO 1 patches on 0881026, run p13's database: first complete ECO 1 stage
+     - detailed route stopped after 14 minutes (DRT-1231 on a pin of an untouched net)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - ``e1_eco1_trials.rst``
+   * - e2
+     - ECO 1 patches on 0881026, run p13's database: one clear site round new cells, access-point check, leaf limit
+     - detailed route stopped after 12 minutes on the same pin
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - ``e1_eco1_trials.rst``
+   * - e3
+     - ECO 1 patches on 0881026, run p13's database: tap rule, route rerun past DRT-1231
+     - stopped by hand before routing (setup -4.2 ps at the slot gates from loads on ``u_regs.apply``)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - ``e1_eco1_trials.rst``
+   * - e4
+     - ECO 1 patches on 0881026, run p13's database: stops spread over equal nets by load
+     - stopped by hand before routing (setup repair took the patch from +11.9 to -52.9 ps)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - ``e1_eco1_trials.rst``
+   * - e5
+     - ECO 1 patches on 0881026, run p13's database: hold repair only
+     - detailed route stopped three times on DRT-1231, 5,828 violations after its second pass
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - ``e1_eco1_trials.rst``
 
 From p5 on, WNS, TNS and hold are sign-off's figures on the routed database, with parasitics extracted from the layout. Hold and DRC are not measured before the clock tree and routing. Detailed routing of p4 was stopped in its fifth pass with 5,492 violations, all of them at the SRAM pin edges, which run p5 cured by putting the pins on the routing tracks.
 
-The trials t1 to t4 of release 1.2 ran the tree stage and global route from run p11's database, and their figures are in ``p12_release_1_2.rst``. Trial t6 ran the first version of the clock trim through the ECO stage on a copy of run p12's database and was stopped in its detailed route (``p13_release_1_3.rst``).
+The trials t1 to t4 of release 1.2 ran the tree stage and global route from run p11's database, and their figures are in ``p12_release_1_2.rst``. Trial t6 ran the first version of the clock trim through the ECO stage on a copy of run p12's database and was stopped in its detailed route (``p13_release_1_3.rst``). The trials e1 to e5 ran ECO 1 on run p13's final database and reached no routed database, so their columns are empty. The change in each is in ``e1_eco1_trials.rst``.
 
 ``signoff.csv`` holds sign-off's main figures of run p13 (release 1.3), written by ``make signoff SIGNOFF_FLAGS=--record``. Sign-off's record check compares later runs with it.
 

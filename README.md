@@ -8,6 +8,8 @@ The picture is the layout of run p13 (grey SRAMs, blue flops, green logic, orang
 
 **Release 1.3 passes sign-off but is not signed off.** It is commit 81f95c1, built as run p13: one uninterrupted `make signoff SIGNOFF_FLAGS=--record` in a fresh clone with an empty build folder and the lock folder beside it, from 10:52:10 to 14:57:47 UTC on 2026-12-26. It gives `SIGNOFF PASS rdu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record`, with the lock check passing, and the scan shift simulation, the four-state simulation and the SLVT share pass, but the project's floorplan check fails on utilization (54.1% after routing against at most 54%), so `make signoff` ended with status 2 (`runs/p13_release_1_3.rst`). Release 1.3 is release 1.2 with a clock trim in the ECO stage, which swaps 79 of the late clock groups' own cells to SLVT on the routed tree. Against release 1.2 the balanced registers spread 29.2 ps at SS and 23.6 ps at FF instead of 41.4 and 29.2 ps, setup slack at SS is +19.8 ps instead of +16.2 ps and hold at FF +5.7 ps instead of +6.6 ps, with 3,933 hold buffers and 86.9 mW. The figures below are run p13's.
 
+**ECO 1 (interface revision 2, release 1.4) is built up to its detailed route and not released.** Revision 2 counts late duplicates in a new counter 9 (`doc/interface.rst`, section Revision 2). The frozen RTL, model and testbench stay as they are, the changes are patches in `eco/`, and the patched RTL passes the testbench, coverage (100% of lines, 99.57% of branches) and mutants (30 of 30, 19 of 20 in control logic). The ECO stage finds a 920-cell patch on run p13's database and places, stitches and repairs it without moving a start cell, but in five trials the detailed router stopped on pins without access points of nets that the patch did not touch, after working through the whole block in every pass (`runs/e1_eco1_trials.rst`). So `rdu_eco1` has no routed database and no sign-off, and release 1.4 has not been built. The table below is still run p13's.
+
 **Release 1.2** is commit b2549d1 (run p12, `runs/p12_release_1_2.rst`), which passes sign-off and is not signed off for the same utilization: setup +16.2 ps at SS, hold +6.6 ps at FF, 3,932 hold buffers, 54.1% utilization after routing, 86.8 mW, and the balanced registers 41.4 and 29.2 ps apart.
 
 **Release 1.1** is commit e38144e (run p11, `runs/p11_release_1_1.rst`), which is signed off: SIGNOFF PASS with every own check passing, setup +0.1 ps at SS, hold +2.7 ps at FF, 3,679 hold buffers, 53.8% utilization after routing and 86.4 mW. Its Liberty views' latest clock-to-output is up to 23.8 ps early at SS, which its hand-off comparison did not show (see its record).
@@ -39,6 +41,7 @@ The picture is the layout of run p13 (grey SRAMs, blue flops, green logic, orang
 | `sim/` | the project's simulation model of the SRAM, which corrupts a read of a word written in the same cycle |
 | `model/` | the transaction-level reference model and the Murphi models of the protocol (`make model`) |
 | `tb/` | the self-checking testbench (twelve runs) and the four-state bench (`make xcheck`) |
+| `eco/` | ECO 1 (interface revision 2): the patches of the RTL, the reference model and the testbench, and the design description of the patched copy |
 | `constraints/` | `rdu_func.sdc` and `rdu_shift.sdc` for sign-off, `rdu_flow.sdc` for the flow |
 | `flow/` | OpenROAD-flow-scripts settings by stage and the hooks for floorplan, macros, pins, power grid, taps, scan swap and stitching, clock tree and its balancing, repair limits, hold passes, the ECO stage and the hand-off views |
 | `scripts/` | own checks and reports: floorplan and scan targets, SLVT share, scan shift simulation, layout picture, clock latency by group, hold buffers by group, estimate against extraction, hand-off comparison, integration figures |
@@ -52,11 +55,13 @@ The tools are those of the machine: OpenROAD-flow-scripts at `$FLOW_HOME`, Yosys
 
 | command | does |
 |---|---|
-| `bash .ci/run` | the test command of CI: `signoff run signoff/rdu.toml --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff run --early` on the placed database, and `make check-floorplan check-vt` |
+| `bash .ci/run` | the test command of CI: `signoff run signoff/rdu.toml --only lock,design,bench,coverage,mutants`, `signoff run signoff/rdu_eco1.toml --only lock,design,bench` on the patched copy, the flow through placement, `signoff run --early` on the placed database, and `make check-floorplan check-vt` |
 | `make place`, `make cts`, `make route`, `make final`, `make gds` | the flow into `build/rdu`, each stage rerun when the content of its inputs changes |
 | `make eco` | the ECO stage on the routed database (`build/rdu/results/asap7/rdu/eco`): the clock trim, then repair only where the extracted slack misses 15 ps of setup or 5 ps of hold, then the final report and the stream-out again |
-| `make handoff` | from the ECO stage's database: GDS, LEF, a late and an early Liberty view and SPEF at both corners, netlist, SDC and timing reports into `build/handoff` |
-| `make signoff` | the whole flow with the ECO stage, the hand-off views, `signoff run signoff/rdu.toml` and the project's own checks (scan shift simulation, four-state simulation, SLVT share, floorplan and scan targets) |
+| `make eco1-source`, `make eco1-synth` | the frozen `rtl/`, `model/` and `tb/` copied to `build/eco1/source` with the patches of `eco/` applied, and the patched RTL synthesized with the base's settings |
+| `make eco1` | ECO 1 on the base's final database (`build/rdu/results/asap7/rdu/eco1`): the patch found by `scripts/eco_cones.py`, placed, stitched, hold-repaired, routed and filled by `flow/eco1.tcl`, then the final report and the stream-out |
+| `make handoff` | from ECO 1's database: GDS, LEF, a late and an early Liberty view and SPEF at both corners, netlist, SDC and timing reports into `build/handoff` |
+| `make signoff` | the whole flow with the ECO stage, `signoff run signoff/rdu.toml` beside ECO 1, the hand-off views, `signoff run signoff/rdu_eco1.toml`, and the project's own checks on both (scan shift simulation, four-state simulation, SLVT share, floorplan and scan targets) |
 | `make handoff-compare` | the hand-off views against each other and against the database's own timing |
 | `make clock-latency`, `make hold-buffers`, `make correlate` | clock arrival by group, hold buffers by group, and global route against the extracted layout with the falls by margin class, on a run after sign-off |
 | `make bench`, `make xcheck` | the testbench runs in Verilator, the four-state simulation in Icarus |
@@ -91,7 +96,13 @@ Closed in release 1.3 (commit 81f95c1, run p13), with sign-off passing:
 - The cause of release 1.2's clock spread: from the balance's estimate to the routed tree the groups moved by -19 to +5 ps at SS and -4 to +13 ps at FF, on the tree's nets above them and more in the north half (`runs/p13_release_1_3.rst`). The ECO stage now trims the routed tree by swapping late groups' own cells to SLVT, which changes no wire, and the balanced registers lie within 29.2 ps at SS and 23.6 ps at FF (aims 35 and 25). The plan's change was reviewed (cases T1 to T5 in `doc/design_review.rst`).
 - Setup +19.8 ps at SS, hold +5.7 ps at FF in both modes, 3,933 hold buffers and 86.9 mW, with the SLVT share (2.27%), IR drop, port budgets and the clocks check held.
 
+Done for ECO 1, not released:
+- Interface revision 2 as a change against revision 1, the RTL, model and testbench patches, the patched copy and its synthesis (`make eco1-source`, `make eco1-synth`), and `signoff/rdu_eco1.toml` with the locked limits under the ECO's name, a `[frozen]` table against the base's final database and the ECO's goals. `signoff run signoff/rdu_eco1.toml --only lock,design,bench` runs in CI.
+- The patch finder (`scripts/eco_cones.py`): simulation and an ABC SAT sweep of both netlists find the changed registers (101 endpoints and 32 new flops on run p13) and copy their cones back to proved-equal nets, in 1 min 20 s.
+- The ECO stage (`flow/eco1.tcl`) up to the route: cones applied, dead cells swept, new cells legalized with every start cell locked, the new flops on the free register tree and in one scan chain, hold repair of the new logic alone. The plan's ECO section was reviewed (cases E1 to E20 in `doc/design_review.rst`).
+
 Open:
+- ECO 1 does not reach a routed database, so release 1.4 and every target of its job that needs the layout (sign-off of `rdu_eco1` with `frozen`, at most 3,000 rerouted nets, the 30-minute stage, setup and hold, the clock spread, scan shift on the ECO netlist, hold buffers, power, utilization) are open. The next attempt routes the changed nets alone with every other net held as fixed wiring. It stands in `signoff/pending` as `eco1_stage`. The `except` list of the frozen table is written from a routed ECO's changes by `scripts/eco1_except.py` and is not written yet.
 - Utilization after routing is 54.1% against the job's 54%, so the floorplan check fails and releases 1.2 and 1.3 are not signed off. Three attempts missed it (54.1%, 54.2% and 54.1% at global route), and power recovery, which met it, cost 12 ps of setup. It stands in `signoff/pending`.
 - The routed slack of the tracker and of the rest fell further below the estimate in run p12 than in run p11, so the ECO stage repairs and routes every net again (about 90 minutes). The margins that run p12's correlation gives were not set, and the plan says why. The scan inputs and the ingress paths keep hold margins below the derived ones, to hold the hold-buffer count.
 - 1,533 hold buffers remain behind the ingress ports. The early clock that would cover the derate on a port path is bounded by the port skew window at SS.
