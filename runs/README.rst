@@ -189,7 +189,7 @@ Every run is at ``CHILDREN`` = 32 with 8 threads, timed at SS with the flow SDC 
      - ``e1_eco1_trials.rst``
    * - e5
      - ECO 1 patches on 0881026, run p13's database: hold repair only
-     - detailed route stopped three times on DRT-1231, 5,828 violations after its second pass
+     - detailed route stopped twice on DRT-1231 and then by hand, 7,692 violations after the second pass of its last run
      - not run
      - not run
      - not run

@@ -40,7 +40,7 @@ Four earlier starts stopped in the repair before any route, and each left a rule
      - setup +11.9 ps and hold -19.3 ps before repair. The setup repair took the patch to -52.9 ps (``u_regs.response_data[15]``), because each move estimates the held start nets that it meets from placement, so the stage now repairs hold only
    * - e5
      - hold repair only
-     - one hold pass added no cell and left -11.5 ps at ``u_regs.r_valid`` (passes now repeat). 771 nets lost their wires, 1,723 were touched. The route stopped on DRT-1231 after 6 minutes, ran again with that net freed, reached 10,058 violations after its first pass and 5,828 after its second, and stopped on four more pins without access points in its third pass (18 minutes a pass, about 65 minutes in all)
+     - one hold pass added no cell and left -11.5 ps at ``u_regs.r_valid`` (passes now repeat). 771 nets lost their wires, 1,723 were touched. The route stopped on DRT-1231 after 6 minutes, ran again with that net freed, reached 10,058 violations after its first pass and 5,828 after its second, and stopped on four more pins without access points in its third pass. Its last run, with those nets freed too, reached 11,929 violations after its first pass and 7,692 after its second, and was stopped by hand in its third, 2 h 5 min into the stage (18 minutes a pass), because it was not converging
 
 Cause and what follows
 ----------------------
