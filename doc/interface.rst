@@ -211,12 +211,12 @@ The unit keeps a result only until the first write of the next sequence of its s
 Results
 ~~~~~~~
 
-The contribution that makes the bitmap equal to the mask completes the slot. Its L result beats leave on egress in order, each with the slot's sum for that beat index. ``out_header`` carries the tree, the length, the sequence, the root flag as bit 13, the tree's parent destination, the beat index, bit 12 clear, and bit 14 as described under Overflow. A duplicate for a done slot sends the kept result again with bit 12 set. The re-send reads the result from the buffer and leaves whole, never interleaved with another result. Results leave in the order of their completing contributions, and a re-send leaves after every result that was completed before its duplicate was taken. Re-sends among themselves leave in the order of their duplicates.
+The contribution that makes the bitmap equal to the mask completes the slot. Its L result beats leave on egress in order, each with the slot's sum for that beat index. ``out_header`` carries the tree, the length, the sequence, the root flag as bit 13, the tree's parent destination, the beat index, bit 12 clear, and bit 14 as described under Overflow. The root flag and the parent destination are those of the tree entry when beat 0 of the completing contribution, or of the re-send's duplicate, was decoded. A duplicate for a done slot sends the kept result again with bit 12 set. The re-send reads the result from the buffer and leaves whole, never interleaved with another result. Results leave in the order of their completing contributions, and a re-send leaves after every result that was completed before its duplicate was taken. Re-sends among themselves leave in the order of their duplicates.
 
 Overflow
 ~~~~~~~~
 
-Each slot has a sticky overflow flag. A first write clears it. Each add sets it when the signed INT32 addition overflows in any lane of any beat. The flag therefore follows the order in which contributions were accepted: 0x7FFFFFFF, 1 and -1 in that order set it, and 0x7FFFFFFF, -1 and 1 do not. Bit 14 of every result beat carries the flag as it stands after the beat's own add, so it is final on the last beat. Every beat of a re-send carries the final flag of the kept result. A beat changes the flag a fixed number of core cycles after it is taken, in the cycle in which it would be written into the output FIFO as a result beat.
+Each slot has a sticky overflow flag. A first write clears it. An enable and a cut contribution leave it as it is. Each add sets it when the signed INT32 addition overflows in any lane of any beat. The flag therefore follows the order in which contributions were accepted: 0x7FFFFFFF, 1 and -1 in that order set it, and 0x7FFFFFFF, -1 and 1 do not. Bit 14 of every result beat carries the flag as it stands after the beat's own add, so it is final on the last beat. Every beat of a re-send carries the final flag of the kept result. A beat changes the flag a fixed number of core cycles after it is taken, in the cycle in which it would be written into the output FIFO as a result beat.
 
 Latency and throughput
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -230,14 +230,14 @@ The output FIFO holds eight beats. ``in_ready`` is high only while the FIFO has 
 
 The re-send queue holds eight requests. Between contributions (when the next beat taken would be a beat 0), ``in_ready`` also falls while fewer than four queue entries are free, which covers every header that can still be classified after ``in_ready`` falls. Inside a contribution, ``in_ready`` depends only on the FIFO credit, so a contribution that has started always finishes and the queue can always drain.
 
-A re-send of L beats needs L free read cycles in a row, between results. When the oldest eligible re-send has more than one beat, ``in_ready`` is held low for L cycles at the next contribution boundary, and the re-send takes the gap. A single-beat re-send takes any free read cycle. A free read cycle is one in which no beat is added or completing: an idle input, a discarded beat, a duplicate, or a first write that does not complete.
+A re-send of L beats needs L free read cycles in a row, between results. It starts only when the FIFO credit covers all L beats, and its gap comes at the first contribution boundary at which the credit does. When the oldest eligible re-send has more than one beat, ``in_ready`` is held low for L cycles at the next contribution boundary, and the re-send takes the gap. A single-beat re-send takes any free read cycle. A free read cycle is one in which no beat is added or completing: an idle input, a discarded beat, a duplicate, or a first write that does not complete.
 
 Framing
 ~~~~~~~
 
 The ingress expects beat 0, then the beat indices of the contribution in order up to L - 1, then beat 0 again. A beat whose index does not follow on, a beat 0 included, is dropped, and so is every beat after it up to the next beat 0. One framing error is counted for each such run of dropped beats. A beat that does not follow on while beats of a contribution are still expected also cuts that contribution short, and the cut and its run count as one framing error. After any reset the ingress expects beat 0. A dropped beat 0 is not classified and counts in none of counters 0 to 5.
 
-A contribution cut short is finished by the unit itself, which supplies zero beats for its missing beat indices while holding ``in_ready`` low, so the buffer and the egress keep their framing. If the contribution was accepted, its slot then returns to empty with tag t - w and a cleared bitmap, so the next contribution of sequence t is a first write and the retransmissions of every child rebuild the sum. If the cut contribution completed the slot, its result leaves whole with bit 15 set on every beat from the first zero beat on, and no re-send of it is ever sent. For a contribution that was discarded the zero beats are discarded too. While the input is idle between two beats of a contribution, the rest of the contribution is awaited for as long as it takes.
+A contribution cut short is finished by the unit itself, which supplies zero beats for its missing beat indices while holding ``in_ready`` low, so the buffer and the egress keep their framing. If the contribution was accepted, its slot then returns to empty with tag t - w and a cleared bitmap, unless the tree's entry has been written since the contribution's beat 0 was classified, in which case the cut leaves the slot as it is. A slot returned to empty takes the next contribution of sequence t as a first write, and the retransmissions of every child rebuild the sum. If the cut contribution completed the slot, its result leaves whole with bit 15 set on every beat from the first zero beat on, and no re-send of it is ever sent. For a contribution that was discarded the zero beats are discarded too. While the input is idle between two beats of a contribution, the rest of the contribution is awaited for as long as it takes.
 
 Register map
 ------------
@@ -334,12 +334,12 @@ Counters:
      - re-sends
      - re-sends sent
 
-Every beat 0 that is classified is counted exactly once among counters 0 to 5. Counters 7 and 8 count when a result's beat 0 is written into the output FIFO.
+Every beat 0 that is classified is counted exactly once among counters 0 to 5. Counters 7 and 8 count when a result's beat 0 is written into the output FIFO. Counter 6 counts in the core cycle before the one in which a beat 0 taken at the edge of the run's first beat would be classified.
 
 Tree entry writes
 ~~~~~~~~~~~~~~~~~
 
-The fields of a tree entry can be written only while the tree is disabled. A write to ``TREE_CONTROL`` with bit 0 set to a disabled tree writes every field and enables the tree in one step, which makes its w slots empty with their tags from s0 and cancels queued re-sends of those slots. A write to ``TREE_CONTROL`` with bit 0 clear to an enabled tree disables it and leaves its other fields, its slots and queued re-sends unchanged. Every other write to an enabled tree's entry completes with SLVERR and has no effect. A write of a log2 window size above 5 completes with SLVERR and has no effect. A tree with a lost child is restarted by a disable and an enable at a new start sequence.
+The fields of a tree entry can be written only while the tree is disabled. A write to ``TREE_CONTROL`` with bit 0 set to a disabled tree writes every field and enables the tree in one step, which makes its w slots empty with their tags from s0 and cancels queued re-sends of those slots. A write to ``TREE_CONTROL`` with bit 0 clear to an enabled tree disables it, whatever its other bits hold, and leaves its other fields, its slots and queued re-sends unchanged. Every other write to an enabled tree's entry completes with SLVERR and has no effect. A write of a log2 window size above 5 to a disabled tree completes with SLVERR and has no effect. A tree with a lost child is restarted by a disable and an enable at a new start sequence.
 
 Note that a re-send already in flight when its tree is enabled again still leaves whole, and that a first write to its slot waits for it, as the classification table states.
 
@@ -372,6 +372,8 @@ An access to a core register is carried out in one core cycle, which ends a fixe
    * - an enable of a tree and a queued re-send of one of its slots
      - the re-send is cancelled
 
+A re-send is queued until its first beat is read from the buffer, and in flight from then on.
+
 Each AXI channel accepts one request at a time, and a new one only after its response has been taken. A write takes its address and data in either order, or together.
 
 Resets
@@ -379,7 +381,7 @@ Resets
 
 Each reset is asserted asynchronously and released through a two-stage synchronizer in its own clock domain. The logic behind it is reset synchronously while the synchronized reset is asserted. Every ready and valid output of a domain is low from the first edge of its reset until the reset has been released.
 
-``rst_n`` must be held low for at least 8 cycles of ``clk``. A core reset alone clears the tree table (every tree disabled), every slot, the re-send queue, the output FIFO, the sticky flags and the counters, and the ingress then expects beat 0. ``in_ready`` and ``out_valid`` are low during the reset. A result that was leaving is cut off, which the parent sees from its beat index. AXI accesses to core-domain registers that arrive during a core reset, or that are in flight when it starts, complete with SLVERR. The only exception is an access whose response is given in the first ``clk_axi`` cycle after ``rst_n`` falls, which may still complete with OKAY and its effect. The AXI domain keeps running, and ``STATUS`` bit 0 reads zero until the core domain is out of reset, which it shows within 4 ``clk_axi`` cycles of the release. An access to a core register in that window may complete with SLVERR, without effect, or with OKAY and its effect.
+``rst_n`` must be held low for at least 8 cycles of ``clk``. A core reset alone clears the tree table (every tree disabled), every slot, the re-send queue, the output FIFO, the sticky flags and the counters, and the ingress then expects beat 0. ``in_ready`` and ``out_valid`` are low during the reset. A result that was leaving is cut off, which the parent sees from its beat index. AXI accesses to core-domain registers that arrive during a core reset, or that are in flight when it starts, complete with SLVERR, and a read among them returns zero. The only exception is an access whose response is given in the first ``clk_axi`` cycle after ``rst_n`` falls, which may still complete with OKAY and its effect. The AXI domain keeps running, and ``STATUS`` bit 0 reads zero in every response that becomes valid after ``rst_n`` falls, until the core domain is out of reset, which it shows within 4 ``clk_axi`` cycles of the release. An access to a core register whose address and data are taken from the last ``clk_axi`` cycle before the release of ``rst_n`` to 4 ``clk_axi`` cycles after it may complete with SLVERR, without effect, or with OKAY and its effect.
 
 ``rst_axi_n`` must be held low for at least 4 cycles of ``clk_axi``. An AXI reset alone clears the AXI4-Lite slave: its ready and valid outputs are low during the reset, and a response that was pending is lost. The core domain keeps its configuration and traffic. Whether a write that was in flight when the AXI reset started takes effect is free.
 
@@ -390,7 +392,7 @@ In ``test_mode`` the synchronizers are bypassed and the resets act directly from
 Revision 2
 ----------
 
-Everything above describes revision 1, the released block. Revision 2 separates the two kinds of duplicate, so that a child that lost a result can be told from one that retransmitted too early. It changes only the counters, ``COUNTER_CLEAR`` and ``ID``. Ports, timing, the classification and every outcome at the streams stay as in revision 1.
+Everything above describes revision 1, the released block. Revision 2 separates the two kinds of duplicate, so that a child that lost a result can be told from one that retransmitted too early, and it synchronizes the assertion of each reset as well as its release. It changes only the counters, ``COUNTER_CLEAR``, ``ID`` and the timing of a reset's start. Ports, the classification and every other outcome at the streams stay as in revision 1.
 
 .. list-table::
    :header-rows: 1
@@ -416,7 +418,17 @@ Everything above describes revision 1, the released block. Revision 2 separates 
    * - unmapped above the counters
      - 0x064 to 0x0FC
      - 0x068 to 0x0FC
+   * - start of a reset
+     - when the pin falls
+     - at the second or third rising edge of the domain's clock after the pin falls
+   * - minimum reset lengths
+     - 8 cycles of ``clk``, 4 cycles of ``clk_axi``
+     - 10 cycles of ``clk``, 6 cycles of ``clk_axi``
 
 A read of 0x064 returns counter 9 with OKAY, and a write to it completes with SLVERR like any read-only register. Reads and writes of 0x068 to 0x07C stay unmapped. Counter 9 follows the rules of the other counters: it is 32 bits wide and wraps, a core reset clears it, a clear of bit 9 and an increment in the same core cycle leave it at zero without counting the event, and a read in the cycle of an increment returns the value before it.
 
 Every beat 0 that is classified is counted exactly once among counters 0 to 5 and 9. The sum of counters 4 and 9 in revision 2 equals counter 4 of revision 1 for the same traffic, and counter 9 equals the number of re-sends queued.
+
+In revision 2 both edges of a reset pin pass the two synchronizer stages of its own domain. The domain enters reset at the second or third rising edge of its clock after the pin falls, and leaves it at the second or third edge after the pin rises, as in revision 1. From the edge at which it enters reset, the domain behaves as revision 1 does from the fall of the pin, so every rule of section Resets that counts from the fall of ``rst_n`` or ``rst_axi_n`` counts from that edge instead. Until that edge the domain runs on: ``in_ready`` may take beats, the parent may take result beats, and the AXI slave may accept requests, all of which the reset then treats as in flight. A reset pin that moves changes no output, and no register of the other domain, before the next rising edge of the clock of that output or register.
+
+The longer minimum lengths keep the number of edges at which the synchronized reset is seen asserted at least as high as in revision 1, because the start can come one edge later and the release one edge earlier than the pin's length alone would give. In ``test_mode`` the resets still act directly from the pins.

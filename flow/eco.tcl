@@ -74,6 +74,10 @@ foreach inst [$block getInsts] {
 source $::env(FASTROUTE_TCL)
 source $::env(RDU_FLOW)/pre_global_route.tcl
 margins_remove
+
+# the ingress hold paths count here like any other, so that the stage's
+# hold figure is sign-off's
+unset_path_exceptions -hold -from [get_ports in_data*]
 global_route -start_incremental
 
 # repair would build trees from the global route and stopped on one of them

@@ -62,6 +62,10 @@ proc eco1_touch {net} {
 source $::env(FASTROUTE_TCL)
 source $::env(RDU_FLOW)/pre_global_route.tcl
 margins_remove
+
+# the ingress hold paths count here like any other, so that the stage's
+# hold figure is sign-off's
+unset_path_exceptions -hold -from [get_ports in_data*]
 global_route -start_incremental
 
 # nets of the start that the patch reads, with their setup slack before it

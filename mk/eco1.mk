@@ -1,5 +1,5 @@
 # eco 1: a patched copy of the frozen source, built into the flow variant eco1
-ECO_PATCHES ?= eco/rtl.patch eco/model.patch eco/tb.patch
+ECO_PATCHES ?= eco/rtl.patch eco/reset.patch eco/model.patch eco/tb.patch
 ECO1 = build/eco1
 ECO1_SOURCE = $(ECO1)/source
 ECO1_RESULTS = $(BUILD)/results/asap7/rdu/eco1
