@@ -107,6 +107,8 @@ puts "eco1: the patch reads [dict size $tapped] start nets, [dict size $critical
 # the patch from scripts/eco_cones.py, applied line by line
 set added_cells {}
 set added_registers {}
+set replaced_registers {}
+set replaced_names {}
 set swept_from {}
 foreach line [split $patch_text "\n"] {
   if {[string index $line 0] eq "#" || $line eq ""} continue
@@ -137,6 +139,36 @@ foreach line [split $patch_text "\n"] {
       eco1_touch [eco1_net [lindex $fields 3]]
       lappend added_registers $flop
     }
+    replace {
+      # a register that changes its cell keeps its clock and output nets and
+      # its place, inside the old cell's footprint
+      set old [eco1_find Inst [lindex $fields 1]]
+      set clock [[$old findITerm CLK] getNet]
+      set output [[$old findITerm QN] getNet]
+      lassign [$old getLocation] x y
+      set orient [$old getOrient]
+      foreach iterm [$old getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          eco1_touch $net
+          if {![$iterm isOutputSignal] && $net ne $clock} {
+            lappend swept_from $net
+          }
+        }
+      }
+      lappend replaced_names [$old getName]
+      odb::dbInst_destroy $old
+      set name [string map {[ \\[ ] \\]} [lindex $fields 2]]
+      set flop [odb::dbInst_create $block [$db findMaster [lindex $fields 3]] $name]
+      [$flop findITerm CLK] connect $clock
+      [$flop findITerm QN] connect $output
+      [$flop findITerm D] connect [eco1_net [lindex $fields 4]]
+      eco1_touch [eco1_net [lindex $fields 4]]
+      $flop setOrient $orient
+      $flop setLocation [expr {$x + 3 * [[[lindex [$block getRows] 0] getSite] getWidth]}] $y
+      $flop setPlacementStatus PLACED
+      lappend replaced_registers $flop
+    }
     reconnect {
       set iterm [[eco1_find Inst [lindex $fields 1]] findITerm [lindex $fields 2]]
       set old [$iterm getNet]
@@ -152,7 +184,7 @@ foreach line [split $patch_text "\n"] {
     }
   }
 }
-puts "eco1: [llength $added_cells] cells and [llength $added_registers] registers added"
+puts "eco1: [llength $added_cells] cells and [llength $added_registers] registers added, [llength $replaced_registers] replaced"
 set reconnected [dict create]
 foreach line [split $patch_text "\n"] {
   set fields [split $line "\t"]
@@ -292,7 +324,7 @@ foreach inst $new_cells {
     error "eco1: [$inst getName] meets no placed pin"
   }
 }
-set new_cells [concat $new_cells $tapped_cells]
+set new_cells [concat $new_cells $tapped_cells $replaced_registers]
 
 # new flops take the clock leaf of the nearest register of their clock, and
 # a leaf takes no more sinks than the fullest leaf of the tree has, so that
@@ -605,39 +637,26 @@ if {$blocked > 0} {
   error "eco1: $blocked pins of the nets to route have no access point"
 }
 
-# the router stops on a pin without an access point of a net that the patch
-# did not touch (DRT-1231, the scan enable of u_tracker.g_slot[7].tag[8] in
-# trials e1 and e2, far from every new cell), so that net loses its wires
-# too and the route runs again
-set log_file $::env(LOG_DIR)/7_eco1.log
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -no_pin_access -output_drc $::env(REPORTS_DIR)/7_eco1_drc.rpt -verbose 1} message]} {
-    break
-  }
-  if {$attempt == 3 || ![string match *1231* $message]} {
-    error "eco1: detailed route stopped on attempt $attempt: $message"
-  }
-  set stream [open $log_file]
-  set text [read $stream]
-  close $stream
-  set freed 0
-  foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
-    set inst [$block findInst [file dirname $pin]]
-    if {$inst eq "NULL"} {
-      error "eco1: no instance for the pin $pin"
-    }
-    set net [[$inst findITerm [file tail $pin]] getNet]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      dict set touched [$net getName] 1
-      incr freed
-      puts "eco1: [$net getName] loses its wires, for $pin"
-    }
-  }
-  if {$freed == 0} {
-    error "eco1: detailed route stopped on a pin without an access point, and no net was left to free"
-  }
+# started on a routed database, the router's own schedule rips up every net
+# in its first passes and works through the whole block (18 minutes and
+# 22 GB a pass, and 7,692 violations after two in trial e5), so its passes
+# are run here one by one. The first routes only the nets without wires and
+# the later ones rip up only nets at a marker, until none is left.
+detailed_route -no_pin_access -single_step_dr -verbose 1
+set incremental 3
+set repair 0
+drt::step_dr 7 0 3 8 32 64 0.95 $incremental 1
+set violations [detailed_route_num_drvs]
+puts "eco1: route pass 1 (nets without wires) leaves $violations violations"
+set offsets {0 -2 -4 -1 -3 -5 -6}
+for {set pass 2} {$violations > 0 && $pass <= 40} {incr pass} {
+  set offset [lindex $offsets [expr {$pass % [llength $offsets]}]]
+  set marker_cost [expr {min(512, 32 * (1 + $pass / 4))}]
+  drt::step_dr 7 $offset 8 8 $marker_cost 64 0.95 $repair 1
+  set violations [detailed_route_num_drvs]
+  puts "eco1: route pass $pass (offset $offset, marker cost $marker_cost) leaves $violations violations"
 }
+drt::step_end
 if {![design_is_routed]} {
   error "eco1: nets left unrouted"
 }
@@ -683,7 +702,7 @@ check_placement
 
 # what sign-off's frozen check is told to expect
 set stream [open $out/eco1_changes.txt w]
-foreach name $removed {
+foreach name [concat $replaced_names $removed] {
   puts $stream "removed $name"
 }
 foreach name $fill_removed {
