@@ -1,7 +1,7 @@
 Martos-RDU design review
 ========================
 
-The plan was reviewed from the requirements and the plan alone, by working concrete cases through it step by step and recomputing its budgets. A second review of the plan added three cases, a review of the scan and clock plan of release 1.1 added the C cases, a review of the clock trim on the routed tree added the T cases, and a review of the plan of ECO 1 (interface revision 2) added the E cases. Each finding below has its failing case, its severity, the fix now in the Martos-RDU design plan and the Martos-RDU interface specification, and the testbench run or flow run that covers it. Testbench runs are named by their ``+test`` argument.
+The plan was reviewed from the requirements and the plan alone, by working concrete cases through it step by step and recomputing its budgets. A second review of the plan added three cases, a review of the scan and clock plan of release 1.1 added the C cases, a review of the clock trim on the routed tree added the T cases, a review of the plan of ECO 1 (interface revision 2) added the E cases, and a review of the reset mend in revision 2 added the M cases. Each finding below has its failing case, its severity, the fix now in the Martos-RDU design plan and the Martos-RDU interface specification, and the testbench run or flow run that covers it. Testbench runs are named by their ``+test`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -277,3 +277,28 @@ The plan was reviewed from the requirements and the plan alone, by working concr
      - minor
      - The plan names the workload power target of 87.5 mW at TT.
      - none needed
+   * - M1
+     - Nothing clears the synchronizer stages without a clock, so a reset that begins at power-up with a clock still stopped never reaches its domain, and with the clocks running ``out_valid`` can stay high for two edges from a random start.
+     - serious
+     - Each clock must run while its reset pin is low, for the whole minimum length and at power-up too, and the ports carry no meaning until the third edge of a reset that begins at power-up. The interface specification (section Revision 2) and the integration notes say so. The logic behind the ports already resets synchronously, so it needed the clocks before.
+     - ``make xcheck`` on the patched RTL (four-state, stages unknown at power-up), in the release 1.4 run (not yet built)
+   * - M2
+     - The plan said the domain enters reset one edge later at worst, while the ports now close after the second or third edge instead of before the first, so transfers at the first two edges after the fall are lost.
+     - minor
+     - The plan states the two edges, and the interface specification says that transfers before the entry edge are taken and then lost with the pipeline.
+     - the reset runs of the revision 2 bench
+   * - M3
+     - The new minimum lengths of 10 and 6 cycles were not derived from what each reset must cover, and a reset generator built to release 1.3's 8 and 4 cycles would be too short.
+     - minor
+     - The lengths keep release 1.3's count of asserted edges (at least the pin's length plus one cycle then, at least the length less one now), and revision 2 lists them in the interface specification and the integration notes. A zero-delay simulation gives exactly the pin's length in edges, so the worst case of one edge fewer is covered by this count, not by a run.
+     - the reset runs of the revision 2 bench at 10 and 6 cycles
+   * - M4
+     - The pin reaches only the first stage only while ``test_mode`` is low. Through the bypass it still reaches every reset load of its domain.
+     - minor
+     - The plan says so, and the maximum delay and hold false path stay on every endpoint of each reset pin. The crossing check of the functional mode holds ``test_mode`` low by case analysis.
+     - sign-off ``crossings`` and ``slack`` of ``rdu_eco1``, in the release 1.4 run (not yet built)
+   * - M5
+     - The replaced stages could be taken for moved cells, and the synchronized reset's net keeps its extraction while its driver changes.
+     - minor
+     - The new stages take new names (``$_DFF_P_`` for ``$_DFF_PN0_``), so the old ones are listed as removed and the new ones as added in the ECO's list of changes, from which the ``except`` list is made. Their clock and output nets lose their wires and are routed again, and sign-off times the whole layout on a fresh extraction.
+     - sign-off ``frozen`` and ``slack`` of ``rdu_eco1``, in the release 1.4 run (not yet built)

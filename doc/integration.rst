@@ -219,7 +219,9 @@ Each reset is asserted asynchronously and released through a two-stage synchroni
      - 4 cycles of ``clk_axi``
      - clears the AXI4-Lite slave. Its ready and valid outputs are low, and a pending response is lost. The core keeps its configuration and its traffic.
 
-The exact outcome of an access that meets a reset is given in the Martos-RDU interface specification, section Resets.
+Revision 2 samples both edges of each reset pin in its synchronizer. A domain then enters reset at the second or third edge of its clock after the pin falls, no output moves between clock edges because a reset pin moved, and the minimum lengths are 10 cycles of ``clk`` and 6 cycles of ``clk_axi``. Each clock must run while its reset pin is low, at power-up too, and the neighbours must ignore the ports until the third edge of a reset that begins at power-up.
+
+The exact outcome of an access that meets a reset is given in the Martos-RDU interface specification, sections Resets and Revision 2.
 
 Test
 ----

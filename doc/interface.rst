@@ -429,6 +429,6 @@ A read of 0x064 returns counter 9 with OKAY, and a write to it completes with SL
 
 Every beat 0 that is classified is counted exactly once among counters 0 to 5 and 9. The sum of counters 4 and 9 in revision 2 equals counter 4 of revision 1 for the same traffic, and counter 9 equals the number of re-sends queued.
 
-In revision 2 both edges of a reset pin pass the two synchronizer stages of its own domain. The domain enters reset at the second or third rising edge of its clock after the pin falls, and leaves it at the second or third edge after the pin rises, as in revision 1. From the edge at which it enters reset, the domain behaves as revision 1 does from the fall of the pin, so every rule of section Resets that counts from the fall of ``rst_n`` or ``rst_axi_n`` counts from that edge instead. Until that edge the domain runs on: ``in_ready`` may take beats, the parent may take result beats, and the AXI slave may accept requests, all of which the reset then treats as in flight. A reset pin that moves changes no output, and no register of the other domain, before the next rising edge of the clock of that output or register.
+In revision 2 both edges of a reset pin pass the two synchronizer stages of its own domain. The domain enters reset at the second or third rising edge of its clock after the pin falls, and leaves it at the second or third edge after the pin rises, as in revision 1. From the edge at which it enters reset, the domain behaves as revision 1 does from the fall of the pin, so every rule of section Resets that counts from the fall of ``rst_n`` or ``rst_axi_n`` counts from that edge instead. Until that edge the domain runs on: ``in_ready`` may take beats, the parent may take result beats, and the AXI slave may accept requests, all of which the reset then treats as in flight. A reset pin that moves changes no output, and no register of the other domain, before the next rising edge of the clock of that output or register. Each clock must run while its reset pin is low, for at least the minimum length, and at power-up the outputs of a domain have no meaning until the third rising edge of its clock after the pin is low.
 
 The longer minimum lengths keep the number of edges at which the synchronized reset is seen asserted at least as high as in revision 1, because the start can come one edge later and the release one edge earlier than the pin's length alone would give. In ``test_mode`` the resets still act directly from the pins.

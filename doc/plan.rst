@@ -287,7 +287,18 @@ The library's HB delay cells (HB1xp67 to HB4xp67) are not used. The platform's c
 ECO 1: late duplicates
 ----------------------
 
-Interface revision 2 splits the duplicate counter. Counter 4 keeps the duplicates of an open slot, and a new counter 9 at 0x064 counts the duplicates of a done slot, each of which queues a re-send. ``COUNTER_CLEAR`` widens to bits 9:0 and ``ID`` reads 0x52445502. The change is made on release 1.3's final database, which ``make`` still builds from the frozen RTL and scripts. The RTL, model and testbench changes are the patches ``eco/rtl.patch``, ``eco/model.patch`` and ``eco/tb.patch``, which ``make eco1-source`` applies to a copy under ``build/eco1/source``. ``make eco1-synth`` synthesizes the patched RTL with the base's settings, and that netlist is the ECO's reference for equivalence.
+Interface revision 2 splits the duplicate counter. Counter 4 keeps the duplicates of an open slot, and a new counter 9 at 0x064 counts the duplicates of a done slot, each of which queues a re-send. ``COUNTER_CLEAR`` widens to bits 9:0 and ``ID`` reads 0x52445502. The change is made on release 1.3's final database, which ``make`` still builds from the frozen RTL and scripts. The RTL, model and testbench changes are the patches ``eco/rtl.patch``, ``eco/reset.patch``, ``eco/model.patch`` and ``eco/tb.patch``, which ``make eco1-source`` applies in that order to a copy under ``build/eco1/source``. ``make eco1-synth`` synthesizes the patched RTL with the base's settings, and that netlist is the ECO's reference for equivalence.
+
+Reset mend
+~~~~~~~~~~
+
+In release 1.3 each synchronizer clears both stages from its pin, so its output rises when the pin falls, anywhere in the clock cycle. Inside its own domain that is harmless, because the reset lasts several edges. Outside it is not. ``handshake_clear`` (``core_rst | axi_rst``) gates ``table_write`` and ``counter_clear`` in the ``clk`` domain, which an AXI reset does not clear, so an AXI reset that falls just before a ``clk`` edge can apply a tree enable to some of its registers and not to others. ``core_go``, ``answered``, ``aborted`` and ``STATUS`` bit 0 take ``core_rst`` into ``clk_axi`` registers, which a core reset does not clear, so a read can complete with OKAY and the previous read's data. The ready and valid ports fall between edges, inside the neighbours' setup window.
+
+``eco/reset.patch`` makes each synchronizer sample both edges of its pin, so the synchronized reset is a register of its own clock. Every path from it to the other domain and to the ports is then an ordinary timed path between the two related clocks, and the ports are still ANDed with it, so no port accepts a transfer while the logic behind it is in reset. In functional mode the pin now reaches only the first stage's data input. With ``test_mode`` high the bypass still takes it to every reset load of its domain, so the maximum delay of one period and the hold false path stay on all of the pin's endpoints. The synchronizer stages stay without scan, as in the base.
+
+A domain now enters reset at the second or third edge after its pin falls, where release 1.3 closed its ports before the first edge, so transfers at the first two edges after the fall still take place and are then lost with the rest of the pipeline. It still leaves reset at the second or third edge after the pin rises. Because nothing clears the stages without a clock, each clock must run while its pin is low for the whole minimum length, also at power-up, and the ports carry no meaning until the third edge of a reset that begins at power-up. The number of edges at which the synchronized reset is seen asserted is therefore at least the pin's length less one cycle, where release 1.3 gave at least one cycle more than the pin's length. Revision 2 keeps release 1.3's counts with minimum lengths of 10 ``clk`` cycles for ``rst_n`` and 6 ``clk_axi`` cycles for ``rst_axi_n``.
+
+The bench of revision 2 drops each reset between two edges of the other clock while that domain is busy (an enable write in its apply cycle, a counter clear and a read in the core) and checks that no ready or valid port, and none of ``table_write``, ``counter_clear``, ``core_go``, ``answered``, ``aborted`` and ``local_data``, changes before the next edge of its own clock.
 
 Changed registers
 ~~~~~~~~~~~~~~~~~
@@ -316,14 +327,14 @@ In ``rdu_tracker`` the late duplicate (``done & same``) leaves the duplicate ter
      - 5
      - word 25 is a core register
 
-No register of the start is removed, and no clock gate, SRAM input or output port changes.
+The four synchronizer stages (``u_reset_core.stage_1``, ``stage_2`` and the same in ``u_reset_axi``) change their cell, from DFFASRHQNx1 to DFFHQNx1, and are replaced in place. No other register of the start is removed, and no clock gate, SRAM input or output port changes.
 
 Finding the patch
 ~~~~~~~~~~~~~~~~~
 
 No tool in the flow computes a functional patch, so ``scripts/eco_cones.py`` derives it from the routed netlist (``6_final.v`` of the base's ECO stage) and the new synthesis. Registers are matched by name, without the cell suffix that synthesis appends, and the few registers that synthesis left unnamed are matched by the order in which it numbered them. Both netlists are simulated on 8,192 patterns with equal values on every register, SRAM output and input port. A quarter of the patterns hold every bus at a value below 64, so that decodes of the word index (word 25 is 0x064) and of small counts are reached. Every endpoint (register and clock-gate data pin, SRAM input, output port) that simulation finds equal is then proved equal by a SAT sweep of a miter of both cones (Yosys with ABC's ``fraig``), and an endpoint that the sweep leaves open counts as changed. On run p13 simulation found 37 changed endpoints (``response_data``, ``axi_rdata`` bits 1:0 and counter 4 bits 2:0), and the proof another 64: counter 4 bits 31:3, whose change needs a late duplicate with a 16-bit tag match, and the 35 AXI registers whose change needs a read of word 25 while no write waits.
 
-The patch of a changed endpoint is the new netlist's fan-in cone, copied gate by gate back to the first net that already exists in the routed netlist with the same value, or with the inverted value through a new inverter. Each such stop is proved equal in the same way before it is used, and a refused stop lets the cone go one gate further. Among equal nets the stop takes the one with the fewest loads, counting those that the patch has already given it, and never one behind a hold buffer, so the patch's loads spread over the buffer tree that the flow built for the value. Taken on the first net of each value, the 55 new loads of ``u_regs.apply`` and its inverse slowed the tracker's clock-gate enables by 24 ps in trial e3. Gate and net names are new (``eco1_cell``, ``eco1_net``). Cells of the old cones that no longer drive anything are removed, back to the registers. On run p13 the patch is 814 cells (710 logic cells and 104 inverters) and removes 503.
+The patch of a changed endpoint is the new netlist's fan-in cone, copied gate by gate back to the first net that already exists in the routed netlist with the same value, or with the inverted value through a new inverter. Each such stop is proved equal in the same way before it is used, and a refused stop lets the cone go one gate further. Among equal nets the stop takes the one with the fewest loads, counting those that the patch has already given it, and never one behind a hold buffer, so the patch's loads spread over the buffer tree that the flow built for the value. Taken on the first net of each value, the 55 new loads of ``u_regs.apply`` and its inverse slowed the tracker's clock-gate enables by 24 ps in trial e3. Gate and net names are new (``eco1_cell``, ``eco1_net``). A register whose cell gains or loses an asynchronous set or reset is replaced whole. The new cell takes the old one's clock and output nets and lies inside its footprint, three sites from its west edge, and its data input is patched like a changed endpoint. Cells of the old cones that no longer drive anything are removed, back to the registers. On run p13 the patch is 814 cells (710 logic cells and 104 inverters) and removes 503.
 
 Placement
 ~~~~~~~~~

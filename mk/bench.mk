@@ -38,9 +38,11 @@ bench: $(BENCH_DIR)/obj/rdu_tb
 	test $$failed -eq 0
 
 # four-state run from power-up in Icarus, with the kit's clock gate model read in place
-$(BENCH_DIR)/xcheck/rdu_xcheck: $(BENCH_RTL) tb/rdu_xcheck_tb.sv tb/kit_icg_lvt.sv
+XCHECK_TB ?= tb/rdu_xcheck_tb.sv
+
+$(BENCH_DIR)/xcheck/rdu_xcheck: $(BENCH_RTL) $(XCHECK_TB) tb/kit_icg_lvt.sv
 	mkdir -p $(BENCH_DIR)/xcheck
-	iverilog -g2012 -o $@ -s rdu_xcheck_tb $(BENCH_RTL) tb/kit_icg_lvt.sv $(KIT_SEQ_MODEL) tb/rdu_xcheck_tb.sv
+	iverilog -g2012 -o $@ -s rdu_xcheck_tb $(BENCH_RTL) tb/kit_icg_lvt.sv $(KIT_SEQ_MODEL) $(XCHECK_TB)
 
 xcheck: $(BENCH_DIR)/xcheck/rdu_xcheck
 	vvp -n $< | tee $(BENCH_DIR)/xcheck/xcheck.log

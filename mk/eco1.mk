@@ -1,5 +1,5 @@
 # eco 1: a patched copy of the frozen source, built into the flow variant eco1
-ECO_PATCHES ?= eco/rtl.patch eco/reset.patch eco/model.patch eco/tb.patch
+ECO_PATCHES ?= eco/rtl.patch eco/reset.patch eco/model.patch eco/tb.patch eco/xcheck.patch
 ECO1 = build/eco1
 ECO1_SOURCE = $(ECO1)/source
 ECO1_RESULTS = $(BUILD)/results/asap7/rdu/eco1
@@ -85,7 +85,8 @@ eco1-checks:
 	@status=0; \
 	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(ECO1_RESULTS)/6_final.v SCAN_CHAINS=$(ECO1_RESULTS)/scan_chains.txt \
 		SCAN_WORK=build/scan/eco1 || status=1; \
-	$(MAKE) --no-print-directory xcheck BENCH_RTL="$(eco1_rtl) sim/fakeregfile_128x64.sv" BENCH_DIR=$(ECO1)/bench || status=1; \
+	$(MAKE) --no-print-directory xcheck BENCH_RTL="$(eco1_rtl) sim/fakeregfile_128x64.sv" XCHECK_TB=$(ECO1_SOURCE)/tb/rdu_xcheck_tb.sv \
+		BENCH_DIR=$(ECO1)/bench || status=1; \
 	$(MAKE) --no-print-directory check-vt CHECK_ODB=$(ECO1_FINAL_ODB) || status=1; \
 	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(ECO1_FINAL_ODB) || status=1; \
 	exit $$status
