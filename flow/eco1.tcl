@@ -660,7 +660,6 @@ drt::step_end
 if {![design_is_routed]} {
   error "eco1: nets left unrouted"
 }
-set violations [detailed_route_num_drvs]
 if {$violations > 0} {
   error "eco1: detailed route left $violations violations"
 }
