@@ -8,7 +8,7 @@ The picture is the layout of run p13 (grey SRAMs, blue flops, green logic, orang
 
 **Release 1.3 passes sign-off but is not signed off.** It is commit 81f95c1, built as run p13: one uninterrupted `make signoff SIGNOFF_FLAGS=--record` in a fresh clone with an empty build folder and the lock folder beside it, from 10:52:10 to 14:57:47 UTC on 2026-12-26. It gives `SIGNOFF PASS rdu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record`, with the lock check passing, and the scan shift simulation, the four-state simulation and the SLVT share pass, but the project's floorplan check fails on utilization (54.1% after routing against at most 54%), so `make signoff` ended with status 2 (`runs/p13_release_1_3.rst`). Release 1.3 is release 1.2 with a clock trim in the ECO stage, which swaps 79 of the late clock groups' own cells to SLVT on the routed tree. Against release 1.2 the balanced registers spread 29.2 ps at SS and 23.6 ps at FF instead of 41.4 and 29.2 ps, setup slack at SS is +19.8 ps instead of +16.2 ps and hold at FF +5.7 ps instead of +6.6 ps, with 3,933 hold buffers and 86.9 mW. The figures below are run p13's.
 
-**Release 1.4 (ECO 1: interface revision 2 and the reset mend) is not laid out.** Revision 2 counts late duplicates in a new counter 9, and its reset synchronizers sample both edges of their pins, so that a reset reaches the other clock domain and the ports only from a register (`doc/interface.rst`, section Revision 2). The frozen RTL, model and testbench stay as they are, and the changes are patches in `eco/`. The patched RTL passes the testbench, coverage (100% of lines, 99.57% of branches) and mutants (30 of 30, 19 of 20 in control logic), and the bench fails without the reset mend. The ECO stages now count the ingress hold paths when they judge and repair hold. In five trials on run p13's database (`runs/e1_eco1_trials.rst`) the detailed router ripped up every net in its first passes and reached no routed database. The stage now routes pass by pass, only the nets without wires and then only nets at a marker, which routed a stock block's freed nets cleanly, but its trial on the rebuilt base (run p14, `runs/e6_eco1_reset_mend.rst`) had not run when this was written, because the base's detailed route on this machine took over two hours. The mends are complete at commit 369366c, and no layout holds them yet. The table below is still run p13's.
+**Release 1.4 (ECO 1: interface revision 2 and the reset mend) is not laid out.** Revision 2 counts late duplicates in a new counter 9, and its reset synchronizers sample both edges of their pins, so that a reset reaches the other clock domain and the ports only from a register (`doc/interface.rst`, section Revision 2). The frozen RTL, model and testbench stay as they are, and the changes are patches in `eco/`. The patched RTL passes the testbench, coverage (100% of lines, 99.57% of branches) and mutants (30 of 30, 19 of 20 in control logic), and the bench fails without the reset mend. The ECO stages now count the ingress hold paths when they judge and repair hold. In five trials on run p13's database (`runs/e1_eco1_trials.rst`) the detailed router ripped up every net in its first passes and reached no routed database. The stage now routes pass by pass, only the nets without wires and then only nets at a marker, which routed a stock block's freed nets with one marker more than its full route, but its trial on the rebuilt base (run p14, `runs/e6_eco1_reset_mend.rst`) had not run when this was written, because the base's detailed route on this machine took over two hours. The mends are complete at commit 369366c, and no layout holds them yet. The table below is still run p13's.
 
 **Release 1.2** is commit b2549d1 (run p12, `runs/p12_release_1_2.rst`), which passes sign-off and is not signed off for the same utilization: setup +16.2 ps at SS, hold +6.6 ps at FF, 3,932 hold buffers, 54.1% utilization after routing, 86.8 mW, and the balanced registers 41.4 and 29.2 ps apart.
 
