@@ -38,6 +38,14 @@ The approach was tried first on the flow's stock ``gcd`` block for ASAP7, which 
 
 A route of the held nets as fixed special wiring, the approach that the last record named, was also tried on ``gcd``. It needed the held nets' guides cleared and their pins taken off (the writer crashed in ``updateDbAccessPoints`` otherwise), and it routed the changed nets to no violation in three passes. The router's checker then found eight corner-spacing markers between changed and held nets, because the router does not check that rule against special wiring, so that approach was dropped.
 
+The replace lines of the patch and everything of the stage up to its check that no start cell moved were run on run p14's clock-tree database (``4_cts.odb``), with a patch found against a netlist written from it and every net estimated from placement, because that database has no extraction. The patch finder found the same 101 changed endpoints, 32 added registers and 710 patch cells, and the four synchronizer stages to replace::
+
+    eco1: 920 cells and 32 registers added, 4 replaced
+    eco1: 515 cells without loads removed
+    eco1: 0 start cells moved, 0 resized
+
+Each new stage (``u_reset_core.stage_1$_DFF_P_`` and the others, DFFHQNx1) sat on its old clock net (``clknet_leaf_33_clk_regs`` for the core's stages, ``clknet_3_2__leaf_clk_axi`` for the AXI's) and drove its old output net, with ``rst_n`` or ``rst_axi_n`` on the first stage's data input, and the old cells were gone.
+
 Trial e6 runs the stage on run p14's routed database once its final stage has run. At the time this record was written, run p14's detailed route was in its third pass, so trial e6 had not started.
 
 Not run or not checked
