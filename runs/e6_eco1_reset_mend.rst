@@ -1,7 +1,7 @@
 Run p14 and trial e6: the reset mend, ingress hold in the ECO stages, and the ECO route pass by pass
 ===================================================================================================
 
-Release 1.4 now carries two mends besides interface revision 2. The reset synchronizers sample both edges of their pins (``eco/reset.patch``), and the ECO stages count the ingress hold paths when they judge and repair hold. Run p14 is the base flow rebuilt from a clean build folder with the ECO stage so mended. Trial e6 ran the ECO 1 stage, with its route now run pass by pass, on run p14's routed database before its ECO stage.
+Release 1.4 now carries two mends besides interface revision 2. The reset synchronizers sample both edges of their pins (``eco/reset.patch``), and the ECO stages count the ingress hold paths when they judge and repair hold. Run p14 is the base flow rebuilt from a clean build folder with the ECO stage so mended. Trial e6 is the ECO 1 stage, with its route now run pass by pass, on run p14's routed database before its ECO stage, and it had not run when this record was written.
 
 The reset mend and its bench
 ----------------------------
@@ -36,7 +36,7 @@ The detailed router, started on a routed database, rips up every net in its firs
 
 The approach was tried first on the flow's stock ``gcd`` block for ASAP7, which takes minutes to build, with every seventh routed net (61 of 431) stripped of its wires. The first pass left 24 violations and the second none. Compared with the full route, 373 nets kept their wires exactly (every opcode of the wire) and 58 changed, and the router's checker run afresh on the result found the five markers of the full route and one more, an end-of-line spacing on a net that already had four.
 
-A route of the held nets as fixed special wiring, the approach that the last record named, was also tried on ``gcd``. It needed the held nets' guides cleared and their pins taken off (the writer crashed in ``updateDbAccessPoints`` otherwise), and it routed the changed nets to no violation in three passes. The router's checker then found eight corner-spacing markers between changed and held nets, because the router does not check that rule against special wiring, so that approach was dropped.
+A route of the held nets as fixed special wiring, the approach that the last record named, was also tried on ``gcd``. It needed the held nets' guides cleared and their pins taken off (the writer crashed in ``updateDbAccessPoints`` otherwise), and it routed the changed nets to no violation in three passes. The router's checker then found eight corner-spacing markers between changed and held nets that the router had not reported, so that approach was dropped.
 
 The replace lines of the patch and everything of the stage up to its check that no start cell moved were run on run p14's clock-tree database (``4_cts.odb``), with a patch found against a netlist written from it and every net estimated from placement, because that database has no extraction. The patch finder found the same 101 changed endpoints, 32 added registers and 710 patch cells, and the four synchronizer stages to replace::
 
