@@ -353,7 +353,7 @@ Timing and routing
 
 The ECO session reads the base's extracted parasitics for every start net, and new nets are estimated from placement. A start net that the patch changed keeps its extraction, which misses only the pins that the patch added, because a placement estimate of those nets made the handshake reset's hold paths 17 ps worse than they are once routed. Every start cell and start net is held (dont_touch), except the registers whose inputs the patch moved and the scan stage after the new flops, while ``repair_timing -hold`` works to 10 ps of hold (the 5 ps target and the fall that the repair margins allow for) with 15 ps of setup kept. So the repair pads only new nets. The patch is not repaired for setup: in trial e4 the setup repair took it from +11.9 to -52.9 ps, because each move estimates the held start nets that it meets from placement instead of their extraction. Setup of the patch therefore rests on the synthesis of its cones, the taps and the spread of its loads.
 
-Only nets whose pins changed or moved lose their wires, and the incremental global route and the detailed route route them again. Every pin of those nets must have an access point after placement, which is checked before the detailed route starts. The target is at most 3,000 rerouted nets and 30 minutes for the stage at 8 threads. In trials e1 to e5 the detailed router did not keep to those nets: each of its passes worked through the whole block (18 minutes, 22 GB), ripped up start nets around the new wires and stopped on pins of untouched nets without access points (DRT-1231), which the stage frees and routes again at most twice. That route is open, and the next attempt routes the changed nets alone with every other net held as fixed wiring.
+Only nets whose pins changed or moved lose their wires, and the incremental global route and the detailed route route them again. Every pin of those nets must have an access point after placement, which is checked before the detailed route starts. The target is at most 3,000 rerouted nets and 30 minutes for the stage at 8 threads. Started on a routed database, the detailed router's own schedule rips up every net in its first passes and works through the whole block (18 minutes and 22 GB a pass in trials e1 to e5, which stopped on pins of untouched nets without access points, DRT-1231). The stage therefore runs the router's passes one by one: one pass that routes only the nets without wires, then passes that rip up only the nets at a marker, until none is left or 40 passes have run. Nets that the patch did not touch keep their wires unless a marker falls on them. Holding the untouched nets as fixed special wiring was tried too and left corner-spacing markers that the router did not see.
 
 The register read path was run p13's worst setup path (``u_regs.access_word[0]`` to ``u_regs.response_data[1]``, +19.8 ps at SS). Revision 2 adds one input to the counter read multiplexer, so the patched ``response_data`` cone is up to one level deeper in the counter branch. Its start nets are not tapped, and the repair sizes the new cone's cells, which synthesis gives at strength one.
 
