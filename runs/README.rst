@@ -199,12 +199,12 @@ Every run is at ``CHILDREN`` = 32 with 8 threads, timed at SS with the flow SDC 
      - ``e1_eco1_trials.rst``
    * - p14
      - a67b656 (ECO stages counting the ingress hold paths), clean build on a slower machine
-     - detailed route, in its third pass when the records were written
+     - detailed route, in its seventh pass when the records were written
      - not run
      - not run
      - not run
      - not run
-     - 2,563 after the second pass
+     - 4 after the sixth pass
      - not run
      - ``e6_eco1_reset_mend.rst``
    * - e6

@@ -46,12 +46,12 @@ The replace lines of the patch and everything of the stage up to its check that 
 
 Each new stage (``u_reset_core.stage_1$_DFF_P_`` and the others, DFFHQNx1) sat on its old clock net (``clknet_leaf_33_clk_regs`` for the core's stages, ``clknet_3_2__leaf_clk_axi`` for the AXI's) and drove its old output net, with ``rst_n`` or ``rst_axi_n`` on the first stage's data input, and the old cells were gone.
 
-Trial e6 runs the stage on run p14's routed database once its final stage has run. At the time this record was written, run p14's detailed route was in its third pass, so trial e6 had not started.
+Trial e6 runs the stage on run p14's routed database once its final stage has run. At the time this record was written, run p14's detailed route was in its seventh pass, so trial e6 had not started.
 
 Not run or not checked
 ----------------------
 
-- Run p14 is the base flow of commit a67b656 on this machine, which is slower than the one of run p13: its detailed route took 58 minutes for the first pass (18,353 violations) and 80 for the second (2,563). The third pass was running when this record was written, so the final stage, the ECO stage and trial e6 had not run.
+- Run p14 is the base flow of commit a67b656 on this machine, which is slower than the one of run p13: its detailed route took 58 minutes for the first pass (18,353 violations) and 80 for the second (2,563), and its later passes left 1,775, 52 and 4 violations. It was in its seventh pass, about 4 h 10 min after it started, when this record was written, so the final stage, the ECO stage and trial e6 had not run.
 - No ECO 1 layout exists, so sign-off of ``rdu_eco1``, the ``except`` list of its frozen table, the ECO's timing, the scan shift simulation on its netlist, its clock spread, hold buffers, utilization and power were not run, and the reset mend is in no layout.
 - The stage's hold figure against sign-off's on one database is not shown yet, because run p14 had not reached its ECO stage.
 - The bench does not watch the inputs of the other domain's registers (see above). The minimum reset lengths rest on the count of asserted edges in the plan; a zero-delay simulation gives exactly the pin's length in edges, never the worst case of one fewer.
