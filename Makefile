@@ -88,7 +88,7 @@ gds: final
 # the clock trim and timing repair on the routed database, then the final
 # report and the stream-out again on the repaired database, which the
 # hand-off views and sign-off take
-ECO_INPUTS = flow/eco.tcl flow/eco_trim.tcl flow/clock_trim.tcl
+ECO_INPUTS = flow/eco.tcl flow/eco_trim.tcl flow/clock_trim.tcl flow/step_route.tcl
 eco_key := $(call key,$(ECO_INPUTS),$(final_key))
 ECO_RESULTS = $(BUILD)/results/asap7/rdu/eco
 

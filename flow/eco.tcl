@@ -28,16 +28,18 @@ proc trim_swap {name from to} {
 }
 source $out/7_trim_swaps.tcl
 
-# the routed layout as loaded, because extraction drops the router's patch
-# wires from the database in memory
+# the routed layout with the trim's swaps, which the stage keeps if it
+# repairs nothing
 write_db $out/7_eco_routed.odb
 
-# parasitics of the routed layout, one read per corner
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $out/7_eco_before.spef
+# parasitics of the routed layout, one read per corner: the trim session
+# extracted the same wires (a swap keeps them), and this session extracts
+# nothing before its route, because extraction drops the router's patch
+# wires from the database in memory and the route keeps every net whose pins
+# do not change
+set before_spef $out/7_trim.spef
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $out/7_eco_before.spef
+  read_spef -corner $corner $before_spef
 }
 
 # the constraints again, so that the port delays count from the mean arrival
@@ -45,7 +47,7 @@ foreach corner $::env(CORNERS) {
 # which the port loads are not timed
 read_sdc $::env(RDU_SDC)
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $out/7_eco_before.spef
+  read_spef -corner $corner $before_spef
 }
 
 proc eco_report {stage} {
@@ -71,6 +73,21 @@ foreach inst [$block getInsts] {
   }
 }
 
+# the pins of each signal net, to tell later which nets the repair changed
+proc eco_net_pins {net} {
+  set pins [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+  foreach bterm [$net getBTerms] {
+    lappend pins [list PIN [$bterm getName]]
+  }
+  return [lsort $pins]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set pins_before [$net getName] [eco_net_pins $net]
+  }
+}
+
 source $::env(FASTROUTE_TCL)
 source $::env(RDU_FLOW)/pre_global_route.tcl
 margins_remove
@@ -85,7 +102,7 @@ global_route -start_incremental
 # net keeps its extracted parasitics
 estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $out/7_eco_before.spef
+  read_spef -corner $corner $before_spef
 }
 
 # a buffer at every port
@@ -123,13 +140,13 @@ foreach bterm [$block getBTerms] {
 global_connect
 estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $out/7_eco_before.spef
+  read_spef -corner $corner $before_spef
 }
 
 # repair only where the block's slack targets would be missed
-# on run p6 this extraction read the same worst setup and hold as sign-off's
-# (-11.13 and -7.95 ps), so a layout that meets the targets here is left
-# alone. Any change routes every net again, which moves slack by a few ps, so
+# on run p6 the stage's extraction read the same worst setup and hold as
+# sign-off's (-11.13 and -7.95 ps), so a layout that meets the targets here is
+# left alone. Any change routes nets again, which moves slack by a few ps, so
 # a repair aims 5 ps past the targets, and hold repeats until a pass adds no
 # cell.
 set setup_target 15
@@ -206,37 +223,72 @@ if {$changed == 0 && $removed == 0} {
 }
 file delete $out/7_eco_routed.odb
 
-# the router does not route only the changed nets of a routed database: on
-# run p6 with one net changed it worked through every net at the pace and
-# memory of a full route, and with the repair's cells and the other wires
-# left in place it stood at about 605,000 violations in its first pass. So
-# every signal net loses its wires here and is routed again from the global
-# route, whose guides stay; that is the flow's own detailed route, on the
-# repaired placement
-set destroyed 0
+# only nets whose pins changed, or that reach a new, resized or moved cell,
+# lose their wires
+set touched [dict create]
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
-  set wire [$net getWire]
+  set name [$net getName]
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [eco_net_pins $net]} {
+    dict set touched $name 1
+  }
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] 1
+    }
+  }
+}
+set destroyed 0
+foreach name [dict keys $touched] {
+  set wire [[$block findNet $name] getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
     incr destroyed
   }
 }
-puts "eco: wires of $destroyed signal nets taken off for the detailed route"
+puts "eco: wires of $destroyed nets taken off, [dict size $touched] nets touched"
 
 global_route -end_incremental
 global_connect
 check_placement
 
-# fillers go back only after routing, as in the flow's own route stage
-detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -verbose 1
+# only the touched nets are routed, pass by pass. Should that fail or leave a
+# violation, every signal net loses its wires and is routed again from the
+# global route, whose guides stay: the flow's own detailed route on the
+# repaired placement, which takes as long as the route stage
+source $::env(RDU_FLOW)/step_route.tcl
+if {[catch {rdu_step_route eco [dict keys $touched]} violations]} {
+  puts "eco: the route pass by pass stopped: $violations"
+  set violations -1
+}
+if {$violations != 0 || ![design_is_routed]} {
+  puts "eco: every signal net is routed again"
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  puts "eco: wires of $destroyed signal nets taken off for the detailed route"
+  detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -verbose 1
+  set violations [detailed_route_num_drvs]
+}
 if {![design_is_routed]} {
   error "eco: nets left unrouted"
 }
-set violations [detailed_route_num_drvs]
 if {$violations > 0} {
   error "eco: detailed route left $violations violations"
 }
+
+# fillers go back only after routing, as in the flow's own route stage
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement

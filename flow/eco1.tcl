@@ -619,44 +619,9 @@ global_route -end_incremental
 global_connect
 write_db $out/7_eco1_placed.odb
 
-# every pin that the route must reach has an access point before the route
-# starts, so a blocked pin stops the stage at once
-pin_access
-set blocked 0
-foreach name [dict keys $touched] {
-  set net [$block findNet $name]
-  if {$net eq "NULL" || [$net isSpecial]} continue
-  foreach iterm [$net getITerms] {
-    if {[llength [$iterm getPrefAccessPoints]] == 0} {
-      puts "eco1: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no access point"
-      incr blocked
-    }
-  }
-}
-if {$blocked > 0} {
-  error "eco1: $blocked pins of the nets to route have no access point"
-}
-
-# started on a routed database, the router's own schedule rips up every net
-# in its first passes and works through the whole block (18 minutes and
-# 22 GB a pass, and 7,692 violations after two in trial e5), so its passes
-# are run here one by one. The first routes only the nets without wires and
-# the later ones rip up only nets at a marker, until none is left.
-detailed_route -no_pin_access -single_step_dr -verbose 1
-set incremental 3
-set repair 0
-drt::step_dr 7 0 3 8 32 64 0.95 $incremental 1
-set violations [detailed_route_num_drvs]
-puts "eco1: route pass 1 (nets without wires) leaves $violations violations"
-set offsets {0 -2 -4 -1 -3 -5 -6}
-for {set pass 2} {$violations > 0 && $pass <= 40} {incr pass} {
-  set offset [lindex $offsets [expr {$pass % [llength $offsets]}]]
-  set marker_cost [expr {min(512, 32 * (1 + $pass / 4))}]
-  drt::step_dr 7 $offset 8 8 $marker_cost 64 0.95 $repair 1
-  set violations [detailed_route_num_drvs]
-  puts "eco1: route pass $pass (offset $offset, marker cost $marker_cost) leaves $violations violations"
-}
-drt::step_end
+# only the nets that lost their wires are routed, pass by pass
+source $::env(RDU_FLOW)/step_route.tcl
+set violations [rdu_step_route eco1 [dict keys $touched]]
 if {![design_is_routed]} {
   error "eco1: nets left unrouted"
 }
