@@ -672,7 +672,8 @@ foreach name [concat $replaced_names $removed] {
 foreach name $fill_removed {
   puts $stream "fill $name"
 }
-foreach flop $added_registers {
+# the new flops and the replaced synchronizer stages join the clock tree
+foreach flop [concat $added_registers $replaced_registers] {
   puts $stream "register [$flop getName]"
 }
 foreach inst [$block getInsts] {

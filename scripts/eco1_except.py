@@ -8,7 +8,8 @@ import re
 import sys
 
 REASON = ("cells of the old cones that the patch leaves without loads, fill cells under the new cells, "
-          "and the new flops of counter 9, which join the clock tree")
+          "the new flops of counter 9, which join the clock tree, and the four reset synchronizer stages, "
+          "which are replaced in place by flops without an asynchronous reset")
 
 
 def main():
