@@ -261,7 +261,7 @@ The flow's repair works on estimated wires, and sign-off on the extracted layout
      - 8.9 ps (1,997 endpoints), 11.8 ps on the scan inputs
      - 14 ps
 
-The SRAM inputs' hold margin covers their worst fall over the whole class, because the write data of column 4 was the block's worst hold in run p11 (2.7 ps). Two classes keep a margin below the derived one, because the hold buffers that it costs would break the block's limits of 4,000 hold buffers and 54% utilization. The ingress paths rose by 4.9 ps on average once routed and their worst was 5.7 ps in run p11, at a margin of 6 ps, while 11 ps added about 400 hold buffers in a trial at global route (1,763 against 1,379 behind the ingress ports). The scan inputs share the margin of the data inputs of their flop, which a margin on the clock pin cannot tell apart, and 17 ps for every flop would have added hold buffers at about 2,700 endpoints of run p11. Endpoints of these classes that fall further are left to the ECO stage, which repairs the routed database wherever the extracted slack misses the targets (15 ps of setup, 5 ps of hold).
+The SRAM inputs' hold margin covers their worst fall over the whole class, because the write data of column 4 was the block's worst hold in run p11 (2.7 ps). Two classes keep a margin below the derived one, because the hold buffers that it costs would break the block's limits of 4,000 hold buffers and 54% utilization. The ingress paths rose by 4.9 ps on average once routed and their worst was 5.7 ps in run p11, at a margin of 6 ps, while 11 ps added about 400 hold buffers in a trial at global route (1,763 against 1,379 behind the ingress ports). The scan inputs share the margin of the data inputs of their flop, which a margin on the clock pin cannot tell apart, and 17 ps for every flop would have added hold buffers at about 2,700 endpoints of run p11. Endpoints of these classes that fall further are left to the ECO stage, which repairs the routed database wherever the extracted slack misses the targets (15 ps of setup, 5 ps of hold). The stage reads the trim session's extraction, which is of the same wires, and routes again only the nets whose pins its repair changed or moved, pass by pass as ECO 1's stage does (section ECO 1, Timing and routing). Should that stop or leave a violation, every signal net loses its wires and the flow's full detailed route runs in the same session.
 
 Run p12, built with these margins, gave larger falls at the aim for setup in the tracker (22.2 ps) and the rest (15.1 ps) than run p11, which would derive margins of 38 and 31 ps, and 48 ps for the decode control. Its hold falls derive 21 ps for the SRAM inputs, 10 ps for the ingress paths, 16 ps for the rest and 20 ps for the scan inputs. The margins were left as above. Raising the setup margins adds repair area to a layout that already stands at the 54% utilization limit, and the ingress margin of 10 ps is the one that the hold-buffer count ruled out, while the ECO stage took run p12's routed database from +6.0 ps of setup and -1.8 ps of hold at its own extraction to +16.2 and +6.6 ps at sign-off, with 5 resized cells and 11 hold buffers.
 

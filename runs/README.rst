@@ -199,7 +199,7 @@ Every run is at ``CHILDREN`` = 32 with 8 threads, timed at SS with the flow SDC 
      - ``e1_eco1_trials.rst``
    * - p14
      - a67b656 (ECO stages counting the ingress hold paths), clean build on a slower machine
-     - detailed route, in its seventh pass when the records were written
+     - detailed route, stopped in its seventh pass when its session ended
      - not run
      - not run
      - not run
@@ -208,8 +208,8 @@ Every run is at ``CHILDREN`` = 32 with 8 threads, timed at SS with the flow SDC 
      - not run
      - ``e6_eco1_reset_mend.rst``
    * - e6
-     - ECO 1 with the reset mend and the route pass by pass, on run p14's database before its ECO stage
-     - not started (waits for run p14's final stage)
+     - ECO 1 with the reset mend and the route pass by pass, on the base's database before its ECO stage
+     - not run (run p14 stopped in its route; run p15's ECO stage took the machine)
      - not run
      - not run
      - not run
@@ -217,10 +217,20 @@ Every run is at ``CHILDREN`` = 32 with 8 threads, timed at SS with the flow SDC 
      - not run
      - not run
      - ``e6_eco1_reset_mend.rst``
+   * - p15
+     - e7dcf6c through the route stage (run p14's stamped stages up to the tree), 8ac2c62 for the ECO stage (route pass by pass)
+     - ECO stage, in the first pass of its detailed route when the records were written
+     - +5.99 before the ECO (sign-off +5.987 on the stage's database)
+     - 0
+     - -1.80 before the ECO (sign-off -1.796)
+     - none
+     - 0 after the route stage's eighth pass
+     - not measured
+     - ``p15_eco_stage_pass_by_pass.rst``
 
 From p5 on, WNS, TNS and hold are sign-off's figures on the routed database, with parasitics extracted from the layout. Hold and DRC are not measured before the clock tree and routing. Detailed routing of p4 was stopped in its fifth pass with 5,492 violations, all of them at the SRAM pin edges, which run p5 cured by putting the pins on the routing tracks.
 
-The trials t1 to t4 of release 1.2 ran the tree stage and global route from run p11's database, and their figures are in ``p12_release_1_2.rst``. Trial t6 ran the first version of the clock trim through the ECO stage on a copy of run p12's database and was stopped in its detailed route (``p13_release_1_3.rst``). The trials e1 to e5 ran ECO 1 on run p13's final database and reached no routed database, so their columns are empty. The change in each is in ``e1_eco1_trials.rst``. Run p14 and trial e6 are in ``e6_eco1_reset_mend.rst``.
+The trials t1 to t4 of release 1.2 ran the tree stage and global route from run p11's database, and their figures are in ``p12_release_1_2.rst``. Trial t6 ran the first version of the clock trim through the ECO stage on a copy of run p12's database and was stopped in its detailed route (``p13_release_1_3.rst``). The trials e1 to e5 ran ECO 1 on run p13's final database and reached no routed database, so their columns are empty. The change in each is in ``e1_eco1_trials.rst``. Run p14 and trial e6 are in ``e6_eco1_reset_mend.rst``. Run p15 is in ``p15_eco_stage_pass_by_pass.rst``.
 
 ``signoff.csv`` holds sign-off's main figures of run p13 (release 1.3), written by ``make signoff SIGNOFF_FLAGS=--record``. Sign-off's record check compares later runs with it.
 
