@@ -33,7 +33,7 @@ The stage writes the layout that it judges, the routed database with the trim's 
 
 The stage's log gives only the worst slack of all paths, so the ``in_data`` figures come from a session that replays the stage's reads on the same copy: the constraints and the trim session's extraction (``7_trim.spef``) twice, as the stage reads them, then ``flow/pre_global_route.tcl``, ``margins_remove`` and a placement estimate with the extraction read again, as ahead of the stage's decision. It read the worst hold from ``in_data`` three times, each time ``in_data[196]`` to ``u_column_3.data_c1[4]``: +6.38 ps where the stage reports the routed layout, no path at all after ``flow/pre_global_route.tcl`` set its false path (what the stage judged and repaired before the mend), and +6.38 ps again once the stage takes the false path off. The replay script was run from the build folder and is not committed.
 
-So the stage's worst setup and hold now agree with sign-off's to 0.01 ps, and it judges the ingress paths, which it did not before. On the ingress paths it still reads 1.2 ps more hold than sign-off. The cause is the reference pin of the ingress input delays. The constraints take it from ``at_mean_arrival clk``, which picks the register nearest the mean arrival at every loaded corner. Sign-off loads one corner at a time and picks ``u_column_4.g_entry[1].value[49]`` at FF and ``u_result.c5_parent[3]`` at SS (its ``effective.sdc`` for each corner), while the stage loads both corners and picks one register for both. That difference is open.
+So the stage's worst setup and hold now agree with sign-off's to 0.01 ps, and it judges the ingress paths, which it did not before. On the ingress paths it still reads 1.2 ps more hold than sign-off. The cause is the reference pin of the ingress input delays. The constraints take it from ``at_mean_arrival clk``, which picks the register nearest the mean arrival at every loaded corner. Sign-off loads one corner at a time and picks ``u_column_4.g_entry[1].value[49]`` at FF and ``u_result.c5_parent[3]`` at SS (its ``effective.sdc`` for each corner), while the stage loads both corners and picks one register for both: a session that reads the constraints as the stage does picked ``u_column_3.resend_data[0]`` and ``u_result.queue_length[7][0]`` at its two reads. That difference is open.
 
 The ECO stage's route pass by pass
 ----------------------------------
