@@ -40,7 +40,19 @@ The ECO stage's route pass by pass
 
 The stage's repair resized 6 cells and added 74 hold buffers (``eco: 80 cells new, resized or moved, 0 removed``), where run p13's added 12: the repair aims 5 ps past the 5 ps hold target and now counts the ingress paths, which lie near +6 ps. With the base's 3,921, that is 3,995 hold buffers against the job's 4,000, which leaves ECO 1's own hold repair 5 buffers. This count was not measured on a database, since the stage had not finished.
 
-169 nets were touched (``eco: wires of 0 nets taken off, 169 nets touched``). None of them had a wire left when the stage came to take the wires off, so the repair's own edits had already removed them. The route's first pass (rip-up mode 3, only the nets without wires) reported 0 violations at 10% after 5 min 22 s and at 20% after 11 min 12 s: it works through the whole block at about the pace of the base route's first pass (43 minutes), although it routes only 169 nets. The stage was in that pass when this record was written, so its violation counts, its time, its ``after the eco`` figures and its hold figure against sign-off's on the ECO's own database are not known yet.
+169 nets were touched (``eco: wires of 0 nets taken off, 169 nets touched``). None of them had a wire left when the stage came to take the wires off, so the repair's own edits had already removed them. The route's first pass (rip-up mode 3, only the nets without wires) took 38 minutes, about the time of the base route's first pass (43 minutes), although it routed only those nets, and it left 1,674 violations::
+
+    eco: route pass 1 (nets without wires) leaves 1674 violations
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+    CutSpcTbl            0      0      0      0     18      0      2      0      3      0
+    EOL                  0      6      0      9      0      4      0      1      0      0
+    Metal Spacing      479    848      0     16      0      0      0      0      0      0
+    Recheck              0     13      0      4      0      0      0      2      0      2
+    Short                0     54      1     75      0     22      0      1      1      8
+    eolKeepOut           0     27      0     54      0     21      0      3      0      0
+
+Most of them are metal spacing on M1 and M2, where the 74 new buffers and the 6 resized cells meet wires that were routed for the old placement. Where the markers lie and which nets they name was not read. The second pass (rip-up mode 0, only nets at a marker) stood at 10% after 4 minutes, so it also works through the whole block, at about 40 minutes a pass. The stage was in that pass when this record was written, so its later counts, its time, its ``after the eco`` figures and its hold figure against sign-off's on the ECO's own database are not known. Each pass costs about as much as a full pass of the router on this block. So the route pass by pass is quicker than the full route (3 h 52 min) only if it ends in about five passes. The stage gives it up for the full route only after 40 passes.
 
 Other checks
 ------------
@@ -53,4 +65,4 @@ Not run
 -------
 
 - The ECO stage did not finish, so release 1.3's database is not rebuilt, and ECO 1 (``make eco1``, trial e6), sign-off of ``rdu`` and ``rdu_eco1``, the ``except`` list and the hand-off did not run.
-- The ECO stage's route pass by pass has no result on the block yet. If each later pass also works through the whole block, the stage takes about an hour a pass on this machine.
+- The ECO stage's route pass by pass has no end result on the block yet. Its first two passes each worked through the whole block, at about 40 minutes a pass on this machine.

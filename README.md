@@ -112,6 +112,6 @@ Open:
 - Utilization after routing is 54.1% against the job's 54%, so the floorplan check fails and releases 1.2 and 1.3 are not signed off. Three attempts missed it (54.1%, 54.2% and 54.1% at global route), and power recovery, which met it, cost 12 ps of setup. It stands in `signoff/pending`.
 - The routed slack of the tracker and of the rest fell further below the estimate in run p12 than in run p11, so the ECO stage repairs and routes again the nets that its repair touched. The margins that run p12's correlation gives were not set, and the plan says why. The scan inputs and the ingress paths keep hold margins below the derived ones, to hold the hold-buffer count.
 - 1,533 hold buffers remain behind the ingress ports. The early clock that would cover the derate on a port path is bounded by the port skew window at SS.
-- The ECO stages' route pass by pass is not yet shown to finish on the block, nor to be quicker than a full route there: in run p15 its first pass routed 169 nets and went through the whole block at about the pace of the base route's first pass (10% in 5 minutes). The base's ECO stage falls back on a full route of every signal net if it stops or leaves a violation.
+- The ECO stages' route pass by pass is not yet shown to finish on the block, nor to be quicker than a full route there: in run p15 its first pass routed 169 nets in 38 minutes and left 1,674 violations, mostly metal spacing on M1 and M2, and its second pass also went through the whole block (10% in 4 minutes), so each pass costs about as much as a full pass of the router there. The base's ECO stage falls back on a full route of every signal net only if the route stops or still has violations after 40 passes.
 - The SRAM has a typical-only abstract view, so its timing at both corners, its power and its share of the IR drop are estimates.
 - Signals route on M2 to M7 (the requirements allow M1 to M7). The Murphi models have not been run at eight entries.
