@@ -602,6 +602,26 @@ if {$moved > 0} {
   error "eco1: start cells moved"
 }
 
+# nets whose kept wire ends on a pin's own M2 bar away from the pin's access
+# point lose their wires too: a router window whose edge falls between the two
+# takes the pin in with no access point inside (DRT-1231). Ends within 0.4 um
+# keep their wires: with a limit of 0.2 um the list held 9,733 nets, over the
+# 3,000 that the stage may reroute.
+write_db $out/7_eco1_scan.odb
+exec $::env(OPENROAD_EXE) -python -exit $::env(RDU_FLOW)/eco1_free_nets.py \
+  $out/7_eco1_scan.odb $out/eco1_free_nets.txt 400 >@ stdout 2>@ stderr
+file delete $out/7_eco1_scan.odb
+set stream [open $out/eco1_free_nets.txt]
+set freed 0
+foreach name [split [string trim [read $stream]] "\n"] {
+  if {$name ne "" && ![dict exists $touched $name]} {
+    eco1_touch [eco1_net $name]
+    incr freed
+  }
+}
+close $stream
+puts "eco1: $freed nets with a wire end on an M2 pin bar freed"
+
 # only nets whose pins changed lose their wires
 set destroyed 0
 foreach name [dict keys $touched] {
@@ -629,7 +649,90 @@ if {$violations > 0} {
   error "eco1: detailed route left $violations violations"
 }
 
-# the old fill goes back where it still fits, new fill takes the rest
+# the old fill goes back where it still fits, new fill takes the rest.
+# filler_placement would fill over the kept fill cells, so the gaps are
+# filled here.
+# spans of the rows that no placed cell covers, as {y x0 x1 row}
+proc eco1_gaps {} {
+  set block [ord::get_db_block]
+  set heights [dict create]
+  foreach row [$block getRows] {
+    dict set heights [[$row getBBox] yMin] [[$row getSite] getHeight]
+  }
+  set row_ys [lsort -integer [dict keys $heights]]
+  set used [dict create]
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] in {NONE UNPLACED}} continue
+    set box [$inst getBBox]
+    foreach y $row_ys {
+      if {$y >= [$box yMax]} break
+      if {$y + [dict get $heights $y] > [$box yMin]} {
+        dict lappend used $y [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+  set gaps {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set y [$box yMin]
+    set cursor [$box xMin]
+    set spans {}
+    if {[dict exists $used $y]} {
+      set spans [lsort -integer -index 0 [dict get $used $y]]
+    }
+    foreach span $spans {
+      lassign $span x0 x1
+      if {$x1 <= $cursor} continue
+      if {$x0 >= [$box xMax]} break
+      if {$x0 > $cursor} {
+        lappend gaps [list $y $cursor $x0 $row]
+      }
+      set cursor $x1
+    }
+    if {$cursor < [$box xMax]} {
+      lappend gaps [list $y $cursor [$box xMax] $row]
+    }
+  }
+  return $gaps
+}
+
+# each gap takes the widest fill cell that fits, from its left end
+proc eco1_fill {gaps} {
+  set block [ord::get_db_block]
+  set masters {}
+  foreach name $::env(FILL_CELLS) {
+    set master [[ord::get_db] findMaster $name]
+    if {$master eq "NULL"} {
+      error "eco1: no fill cell $name"
+    }
+    lappend masters [list [$master getWidth] $master]
+  }
+  set masters [lsort -integer -decreasing -index 0 $masters]
+  set count 0
+  foreach gap $gaps {
+    lassign $gap y x end row
+    while {$x < $end} {
+      set fit ""
+      foreach entry $masters {
+        if {[lindex $entry 0] <= $end - $x} {
+          set fit $entry
+          break
+        }
+      }
+      if {$fit eq ""} {
+        error "eco1: a gap of [expr {$end - $x}] at ($x, $y) takes no fill cell"
+      }
+      set inst [odb::dbInst_create $block [lindex $fit 1] "FILLER_eco1_$count"]
+      $inst setOrient [$row getOrient]
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      incr count
+      incr x [lindex $fit 0]
+    }
+  }
+  return $count
+}
+
 set restored 0
 foreach filler $fillers {
   lassign $filler name master location orient
@@ -660,7 +763,8 @@ foreach filler $fillers {
   }
 }
 puts "eco1: [expr {$restored - $overlapped}] fill cells kept, $overlapped under new cells removed"
-filler_placement $::env(FILL_CELLS)
+set gaps [eco1_gaps]
+puts "eco1: [eco1_fill $gaps] fill cells placed in [llength $gaps] gaps"
 global_connect
 check_placement
 

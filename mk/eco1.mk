@@ -46,7 +46,7 @@ eco1-synth: eco1-source
 
 # eco 1 on the base's final database: the patch is found from the routed
 # netlist and the new synthesis, and applied, placed, routed and filled there
-ECO1_INPUTS = flow/eco1.tcl flow/step_route.tcl scripts/eco_cones.py
+ECO1_INPUTS = flow/eco1.tcl flow/eco1_free_nets.py flow/step_route.tcl scripts/eco_cones.py
 ECO1_CONES = $(ECO1_RESULTS)/cones
 LIBERTY_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 eco1_key = $(call key,$(ECO1_INPUTS) $(ECO1_RESULTS)/1_2_yosys.v,$(eco_key))
