@@ -564,6 +564,59 @@ foreach inst [$block getInsts] {
 foreach net [$block getNets] {
   $net setDoNotTouch 0
 }
+
+# the block must not end with more hold buffers than it started with, so for
+# each buffer that the repair added one of the start's goes, where the hold
+# slack through it less its own delay leaves at least 25 ps (the 5 ps target
+# and 20 ps for the rerouted net)
+proc eco1_hold_count {names} {
+  return [llength [lsearch -all -glob $names hold*]]
+}
+set start_buffers [eco1_hold_count [dict keys $before]]
+set recovered 0
+set kept [dict create]
+while {[eco1_hold_count [lmap inst [$block getInsts] {$inst getName}]] > $start_buffers} {
+  set best ""
+  set best_slack 25
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match hold* $name] || ![dict exists $before $name] || [dict exists $kept $name]} continue
+    set output [get_pins $name/Y]
+    if {[get_property $output slack_min] < $best_slack || [get_property $output slack_max] < 50} continue
+    set input [get_pins $name/A]
+    set delay 0
+    foreach edge {rise fall} {
+      set delay [expr {max($delay, [get_property $output arrival_min_$edge] - [get_property $input arrival_min_$edge])}]
+    }
+    set left [expr {[get_property $output slack_min] - $delay}]
+    if {$left >= $best_slack} {
+      set best $inst
+      set best_slack $left
+    }
+  }
+  if {$best eq ""} {
+    puts "eco1: no hold buffer of the start can go"
+    break
+  }
+  set name [$best getName]
+  set nets [list [[$best findITerm A] getNet] [[$best findITerm Y] getNet]]
+  set net_names [lmap net $nets {$net getName}]
+  remove_buffers [list $name]
+  if {[$block findInst $name] ne "NULL"} {
+    dict set kept $name 1
+    continue
+  }
+  foreach net_name $net_names {
+    set net [$block findNet $net_name]
+    if {$net ne "NULL"} {
+      eco1_touch $net
+    }
+  }
+  lappend removed $name
+  incr recovered
+  puts "eco1: hold buffer $name removed, [format %.1f $best_slack] ps of hold left through it"
+}
+puts "eco1: $recovered hold buffers of the start removed"
 eco1_report "patched, after repair"
 
 set repaired {}
