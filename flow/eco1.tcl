@@ -599,19 +599,22 @@ while {[eco1_hold_count [lmap inst [$block getInsts] {$inst getName}]] > $start_
     break
   }
   set name [$best getName]
-  set nets [list [[$best findITerm A] getNet] [[$best findITerm Y] getNet]]
-  set net_names [lmap net $nets {$net getName}]
-  remove_buffers [list $name]
-  if {[$block findInst $name] ne "NULL"} {
+  set input [[$best findITerm A] getNet]
+  set output [[$best findITerm Y] getNet]
+  # by odb, because the resizer's remove_buffers stops on GRT-0703 while the
+  # incremental global route is open
+  if {[llength [$output getBTerms]] > 0} {
     dict set kept $name 1
     continue
   }
-  foreach net_name $net_names {
-    set net [$block findNet $net_name]
-    if {$net ne "NULL"} {
-      eco1_touch $net
-    }
+  set loads [lsearch -all -inline -not -exact [$output getITerms] [$best findITerm Y]]
+  odb::dbInst_destroy $best
+  foreach load $loads {
+    $load disconnect
+    $load connect $input
   }
+  odb::dbNet_destroy $output
+  eco1_touch $input
   lappend removed $name
   incr recovered
   puts "eco1: hold buffer $name removed, [format %.1f $best_slack] ps of hold left through it"

@@ -7,7 +7,8 @@ Usage: eco1_except.py CHANGES.txt CONFIG.toml
 import re
 import sys
 
-REASON = ("cells of the old cones that the patch leaves without loads, fill cells under the new cells, "
+REASON = ("cells of the old cones that the patch leaves without loads, hold buffers of the start that the "
+          "stage removes, one for each that its repair adds, fill cells under the new cells, "
           "the new flops of counter 9, which join the clock tree, and the four reset synchronizer stages, "
           "which are replaced in place by flops without an asynchronous reset")
 
