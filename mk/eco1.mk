@@ -65,7 +65,7 @@ eco1: eco eco1-synth
 		python3 scripts/eco_cones.py $(ECO_RESULTS)/6_final.v $(ECO1_RESULTS)/1_2_yosys.v $(LIBERTY_DIR) $(ECO1_CONES) && \
 		$(ORFS) FLOW_VARIANT=eco1 DONT_USE_CELLS="$(DONT_USE)" \
 			ECO1_START=$(abspath $(ECO_RESULTS))/6_final.odb ECO1_SPEF=$(abspath $(ECO_RESULTS))/6_final.spef \
-			ECO1_SDC=$(abspath $(ECO_RESULTS))/6_final.sdc ECO1_CHAINS=$(abspath $(RESULTS))/scan_chains.txt \
+			ECO1_SDC=$(abspath $(ECO_RESULTS))/6_1_fill.sdc ECO1_CHAINS=$(abspath $(RESULTS))/scan_chains.txt \
 			ECO1_PATCH=$(abspath $(ECO1_CONES))/patch.tsv ECO1_DIR=$(abspath $(ECO1_RESULTS)) \
 			RUN_SCRIPT=$(ROOT)/flow/eco1.tcl RUN_LOG_NAME_STEM=7_eco1 run && \
 		$(ORFS) FLOW_VARIANT=eco1 DONT_USE_CELLS="$(DONT_USE)" do-6_report do-gds && \
