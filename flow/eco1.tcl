@@ -276,34 +276,50 @@ dict for {name entry} $critical {
 }
 puts "eco1: $taps taps on critical start nets"
 
-# new cells start at the mean place of the pins they meet
+# new cells start at the mean of the centres of the nets they meet, each
+# net's centre the mean of its other pins. Nets of more than 16 pins are left
+# out unless a cell meets no other, because a select or enable that spans
+# the block pulled a cone's cells apart (run p17: the cone of
+# response_data[15] ran back and forth between x = 74 and 119 um).
 set placed_pins {}
-proc eco1_mean {inst} {
-  set xs 0
-  set ys 0
-  set count 0
+proc eco1_mean {inst {limit 16}} {
+  set xs 0.0
+  set ys 0.0
+  set nets 0
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net isSpecial]} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > $limit} continue
+    set net_xs 0
+    set net_ys 0
+    set count 0
     foreach other [$net getITerms] {
       set peer [$other getInst]
       if {$peer eq $inst || [$peer getPlacementStatus] eq "NONE"} continue
       set box [$peer getBBox]
-      incr xs [expr {([$box xMin] + [$box xMax]) / 2}]
-      incr ys [expr {([$box yMin] + [$box yMax]) / 2}]
+      incr net_xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr net_ys [expr {([$box yMin] + [$box yMax]) / 2}]
       incr count
     }
     foreach bterm [$net getBTerms] {
       set box [$bterm getBBox]
-      incr xs [expr {([$box xMin] + [$box xMax]) / 2}]
-      incr ys [expr {([$box yMin] + [$box yMax]) / 2}]
+      incr net_xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr net_ys [expr {([$box yMin] + [$box yMax]) / 2}]
       incr count
     }
+    if {$count > 0} {
+      set xs [expr {$xs + double($net_xs) / $count}]
+      set ys [expr {$ys + double($net_ys) / $count}]
+      incr nets
+    }
   }
-  if {$count == 0} {
+  if {$nets == 0} {
+    if {$limit < 1000000} {
+      return [eco1_mean $inst 1000000]
+    }
     return {}
   }
-  return [list [expr {$xs / $count}] [expr {$ys / $count}]]
+  return [list [expr {round($xs / $nets)}] [expr {round($ys / $nets)}]]
 }
 
 set new_cells [concat $added_cells $added_registers]
@@ -503,14 +519,6 @@ check_placement
 # timing of the new logic only: every start cell is held as it is, except
 # the registers whose inputs the patch moved, which the hold repair must be
 # able to buffer
-# new nets are estimated from placement, and every start net keeps its
-# extraction, which leaves out the few pins that the patch added to it
-# (estimated from placement, the ingress and handshake nets that the patch
-# reads lost up to 17 ps of hold that they keep once routed)
-estimate_parasitics -placement
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(ECO1_SPEF)
-}
 set new_nets [dict create]
 foreach inst $new_cells {
   foreach iterm [$inst getITerms] {
@@ -534,19 +542,35 @@ foreach net [$block getNets] {
   }
 }
 puts "eco1: $held start cells and $held_nets start nets held"
-eco1_report "patched, before repair"
+
+# setup with every net estimated from placement. read_spef drops the
+# estimates of the nets that it does not name, which left the new nets
+# without wires and read +16.3 ps where the routed patch had -245 ps in run
+# p17. The new cells are only resized, to a faster threshold or a larger
+# size: buffering stops on a held pin (ODB-0370).
+estimate_parasitics -placement
+eco1_report "patched, estimated from placement"
 report_checks -path_delay max -group_path_count 5 -format end
+if {[catch {repair_timing -setup -setup_margin 15 -sequence "vt_swap,sizeup" -verbose} message]} {
+  puts "eco1: repair_timing -setup stopped: $message"
+}
+eco1_report "patched, after setup repair, estimated from placement"
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay max -format full_clock
+
+# hold with every start net at its extraction, which leaves out the few pins
+# that the patch added to it, and the new nets without wires. From
+# placement, the ingress and handshake nets that the patch reads lost up to
+# 17 ps of hold that they keep once routed.
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(ECO1_SPEF)
+}
+eco1_report "patched, before hold repair"
 report_checks -path_delay min -group_path_count 5 -format end
 report_checks -path_delay min -format full_clock
-report_checks -path_delay max -format full_clock
 set slew_misses [sta::max_slew_violation_count]
 set cap_misses [sta::max_capacitance_violation_count]
 puts "eco1: $slew_misses slew and $cap_misses load misses before repair"
-# hold only: in trial e4 the setup repair took the patch from +11.9 to
-# -52.9 ps, because each move estimates the held start nets that it meets
-# from placement, which loses their extraction. The resizer also stops with
-# an error where a move would touch a held cell (RSZ-3006, RSZ-3009), so the
-# pass stands as far as it got.
 # a pass can leave endpoints that the next one mends (trial e4), so passes
 # repeat until one adds no cell
 for {set pass 1} {$pass <= 4} {incr pass} {
