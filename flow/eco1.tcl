@@ -554,6 +554,53 @@ report_checks -path_delay max -group_path_count 5 -format end
 if {[catch {repair_timing -setup -setup_margin 15 -sequence "vt_swap,sizeup" -verbose} message]} {
   puts "eco1: repair_timing -setup stopped: $message"
 }
+
+# the start's logic cells on the paths that still miss may go to the faster
+# threshold, whose cells have the same footprint and pins, so no start cell
+# moves and no wire changes. A move that changes a cell's size is taken back
+# to the same size at the faster threshold.
+set swappable 0
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $new_cells $inst] >= 0 || [string match hold* [$inst getName]]} continue
+  set master [$inst getMaster]
+  if {[$master isSequential] || [$master getType] ne "CORE"} continue
+  set clock 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      set clock 1
+    }
+  }
+  if {!$clock} {
+    $inst setDoNotTouch 0
+    incr swappable
+  }
+}
+if {[catch {repair_timing -setup -setup_margin 15 -sequence "vt_swap" -skip_pin_swap -verbose} message]} {
+  puts "eco1: repair_timing -setup on start cells stopped: $message"
+}
+set swapped 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [lsearch -exact $new_cells $inst] >= 0} continue
+  set old_master [lindex [dict get $before $name] 0]
+  set master [$inst getMaster]
+  if {[$master getName] eq $old_master} continue
+  if {[$master getWidth] != [[$db findMaster $old_master] getWidth]} {
+    set faster [$db findMaster [regsub {_ASAP7_75t_[A-Z]+$} $old_master {_ASAP7_75t_SL}]]
+    if {$faster eq "NULL"} {
+      set faster [$db findMaster $old_master]
+    }
+    $inst swapMaster $faster
+  }
+  incr swapped
+}
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $new_cells $inst] < 0 && ![dict exists $reconnected [string map {\\ {}} [$inst getName]]]} {
+    $inst setDoNotTouch 1
+  }
+}
+puts "eco1: $swapped of $swappable start logic cells to the faster threshold"
 eco1_report "patched, after setup repair, estimated from placement"
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay max -format full_clock
