@@ -339,7 +339,7 @@ The patch of a changed endpoint is the new netlist's fan-in cone, copied gate by
 Placement
 ~~~~~~~~~
 
-Each new cell starts at the mean place of the pins that it meets, repeated eight times so that cells that meet only new cells settle between their neighbours. The fill cells are lifted, every start cell is locked, and detailed placement legalizes the new cells alone into the gaps, each with one clear site on either side. A new cell that abutted a start cell took the last access point of that cell's scan enable pin in the first trial, and the detailed route stopped on it (DRT-1231). Old fill goes back afterwards wherever no new cell lies, and the stage fills the remaining gaps itself, each from its west end with the widest fill cell that fits, so no start cell moves. The flow's ``filler_placement`` is not used there, because it fills every free site as if no fill cell were placed (67,832 overlaps in trial e7). The start database has no gap, so every gap filled is one that the change left.
+Each new cell starts at the mean of the centres of the nets that it meets, each net's centre the mean of its other pins, repeated eight times so that cells that meet only new cells settle between their neighbours. Nets of more than 16 pins are left out unless a cell meets no other, because selects that span the block pulled the cones of ``response_data`` apart when every pin counted (run p17). The fill cells are lifted, every start cell is locked, and detailed placement legalizes the new cells alone into the gaps, each with one clear site on either side. A new cell that abutted a start cell took the last access point of that cell's scan enable pin in the first trial, and the detailed route stopped on it (DRT-1231). Old fill goes back afterwards wherever no new cell lies, and the stage fills the remaining gaps itself, each from its west end with the widest fill cell that fits, so no start cell moves. The flow's ``filler_placement`` is not used there, because it fills every free site as if no fill cell were placed (67,832 overlaps in trial e7). The start database has no gap, so every gap filled is one that the change left.
 
 A start net whose driver is within 40 ps of setup before the change (29 on run p13, mostly in the tracker's classification and the handshake reset) meets the patch through one BUFx2 placed beside its driver, so that the net carries one small pin more and none of the patch's wire. A net whose worst path ends at a register that the patch takes over is not tapped, because there the buffer would only lengthen the changed path (16 of the 29, on the register read path).
 
@@ -351,11 +351,11 @@ The 32 new flops go on the leaf nets of the free register tree (``clknet_leaf_*_
 Timing and routing
 ~~~~~~~~~~~~~~~~~~
 
-The ECO session reads the base's extracted parasitics for every start net, and new nets are estimated from placement. A start net that the patch changed keeps its extraction, which misses only the pins that the patch added, because a placement estimate of those nets made the handshake reset's hold paths 17 ps worse than they are once routed. Every start cell and start net is held (dont_touch), except the registers whose inputs the patch moved and the scan stage after the new flops, while ``repair_timing -hold`` works to 10 ps of hold (the 5 ps target and the fall that the repair margins allow for) with 15 ps of setup kept. So the repair pads only new nets. The block must not end with more hold buffers than it started with, so for each buffer that the repair adds the stage removes one of the start's, the one with the most hold slack left once its own delay is taken off, where at least 25 ps remain (the 5 ps target and 20 ps for the rerouted net) and setup slack through it is at least 50 ps. The ECO stage's repair leaves such buffers on ingress chains, for example 55 ps of hold at FF into ``u_column_3.data_c1[50]``. On run p16's ECO database the estimate after a removal agreed within 0.2 ps with the slack less the delay. The patch is not repaired for setup: in trial e4 the setup repair took it from +11.9 to -52.9 ps, because each move estimates the held start nets that it meets from placement instead of their extraction. Setup of the patch therefore rests on the synthesis of its cones, the taps and the spread of its loads.
+Every start cell and start net is held (dont_touch) through the repairs, except the registers whose inputs the patch moved and the scan stage after the new flops. Setup is repaired first, with every net estimated from placement. Reading the base's extraction drops the estimates of every net that it does not name, so a session that read it timed the new nets without wires (+16.3 ps before the repair, where the routed patch had -245 ps in run p17). The new cells are resized to 15 ps of setup, to a faster threshold or a larger size, and then the start's combinational cells on the paths that still miss may go to SLVT, whose cells have the footprint and pins of the LVT ones, so no start cell moves and no wire changes. A swap that also changed a start cell's size is taken back to the old size. Registers, clock cells and hold buffers keep their cells. The repair does not buffer, because the resizer stops where a buffer would take a pin of a held net (ODB-0370, ODB-0372). Hold is repaired next, with every start net at its extraction, which misses only the pins that the patch added, because a placement estimate of those nets made the handshake reset's hold paths 17 ps worse than they are once routed. ``repair_timing -hold`` works to 10 ps of hold (the 5 ps target and the fall that the repair margins allow for) with 15 ps of setup kept, so it pads only new nets, whose wires it then does not see, which errs toward more padding. The block must not end with more hold buffers than it started with, so for each buffer that the repair adds the stage removes one of the start's, the one with the most hold slack left once its own delay is taken off, where at least 25 ps remain (the 5 ps target and 20 ps for the rerouted net) and setup slack through it is at least 50 ps. The ECO stage's repair leaves such buffers on ingress chains, for example 55 ps of hold at FF into ``u_column_3.data_c1[50]``. On run p16's ECO database the estimate after a removal agreed within 0.2 ps with the slack less the delay.
 
 Only nets whose pins changed or moved lose their wires, and the incremental global route and the detailed route route them again. Every pin of those nets must have an access point after placement, which is checked before the detailed route starts. The target is at most 3,000 rerouted nets and 30 minutes for the stage at 8 threads. Started on a routed database, the detailed router's own schedule rips up every net in its first passes and works through the whole block (18 minutes and 22 GB a pass in trials e1 to e5, which stopped on pins of untouched nets without access points, DRT-1231). The stage therefore runs the router's passes one by one: one pass that routes only the nets without wires, then passes that rip up only the nets at a marker, until none is left, 40 passes have run or five passes in a row have not lowered the count. Nets that the patch did not touch keep their wires unless a marker falls on them, or unless a wire ends on a pin's own M2 shape more than 0.4 um from every preferred access point of that pin. The pins of SDFHx1 (``D``, ``SI``, ``SE``) are M2 bars about 1 um long, and where a kept wire meets the bar at one end and the access point lies at the other, a router window whose edge falls between the two takes the pin in with no access point inside, and the route stops (DRT-1231 at ``u_tracker.counter[0][12]/SE`` in run p16). ``flow/eco1_free_nets.py`` lists those nets on the placed database. Ends within 0.4 um are kept, because at 0.2 um the list held 9,733 nets. Holding the untouched nets as fixed special wiring was tried too and left corner-spacing markers that the router did not see.
 
-The register read path was run p13's worst setup path (``u_regs.access_word[0]`` to ``u_regs.response_data[1]``, +19.8 ps at SS). Revision 2 adds one input to the counter read multiplexer, so the patched ``response_data`` cone is up to one level deeper in the counter branch. Its start nets are not tapped, and the repair sizes the new cone's cells, which synthesis gives at strength one.
+The register read path was run p13's worst setup path (``u_regs.access_word[0]`` to ``u_regs.response_data[1]``, +19.8 ps at SS). Revision 2 adds one input to the counter read multiplexer, so the patched ``response_data`` cone is up to one level deeper in the counter branch. Its start nets are not tapped. The setup repair sizes the new cone's cells, which synthesis gives at strength one, and takes the start's cells ahead of it to SLVT where the path still misses.
 
 Sign-off
 ~~~~~~~~

@@ -82,6 +82,10 @@ foreach line [split $patch_text "\n"] {
     dict set tapped [lindex $fields 3] 1
   }
 }
+# a start net within 150 ps of setup may meet the patch through a tap: the
+# patch's wire alone cost an AO221x1 100 ps in run p17 (decode start[13],
+# from +22 to -76 ps)
+set tap_slack 150
 set critical [dict create]
 foreach name [dict keys $tapped] {
   set net [eco1_net $name]
@@ -92,9 +96,9 @@ foreach name [dict keys $tapped] {
         error "eco1: no timing pin for the driver of [$net getName]"
       }
       set slack [get_property $pin slack_max]
-      if {$slack ne "" && $slack < 40} {
+      if {$slack ne "" && $slack < $tap_slack} {
         set endpoints {}
-        foreach path [find_timing_paths -through $pin -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max 40] {
+        foreach path [find_timing_paths -through $pin -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max $tap_slack] {
           lappend endpoints [file dirname [get_full_name [$path pin]]]
         }
         dict set critical [$net getName] [list $slack $endpoints]
@@ -102,7 +106,7 @@ foreach name [dict keys $tapped] {
     }
   }
 }
-puts "eco1: the patch reads [dict size $tapped] start nets, [dict size $critical] of them within 40 ps of setup"
+puts "eco1: the patch reads [dict size $tapped] start nets, [dict size $critical] of them within $tap_slack ps of setup"
 
 # the patch from scripts/eco_cones.py, applied line by line
 set added_cells {}
@@ -548,7 +552,10 @@ puts "eco1: $held start cells and $held_nets start nets held"
 # without wires and read +16.3 ps where the routed patch had -245 ps in run
 # p17. The new cells are only resized, to a faster threshold or a larger
 # size: buffering stops on a held pin (ODB-0370).
+# the class margins stand for the fall from the estimate to the routed
+# slack while the repair works
 estimate_parasitics -placement
+margins_apply
 eco1_report "patched, estimated from placement"
 report_checks -path_delay max -group_path_count 5 -format end
 if {[catch {repair_timing -setup -setup_margin 15 -sequence "vt_swap,sizeup" -verbose} message]} {
@@ -602,6 +609,7 @@ foreach inst [$block getInsts] {
 }
 puts "eco1: $swapped of $swappable start logic cells to the faster threshold"
 eco1_report "patched, after setup repair, estimated from placement"
+margins_remove
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay max -format full_clock
 
