@@ -41,6 +41,20 @@ proc eco1_net {name} {
   return [eco1_find Net $name]
 }
 
+# a port meets the logic only through its input buffer
+proc eco1_buffered {net} {
+  if {[llength [$net getBTerms]] == 0} {
+    return $net
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match input* [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]} {
+      return [[$inst findITerm Y] getNet]
+    }
+  }
+  return $net
+}
+
 # the start state, to tell later which cells and nets changed
 set before [dict create]
 foreach inst [$block getInsts] {
@@ -131,8 +145,12 @@ foreach line [split $patch_text "\n"] {
     }
     connect {
       set inst [eco1_find Inst [lindex $fields 1]]
+      set iterm [$inst findITerm [lindex $fields 2]]
       set net [eco1_net [lindex $fields 3]]
-      [$inst findITerm [lindex $fields 2]] connect $net
+      if {[$iterm isInputSignal]} {
+        set net [eco1_buffered $net]
+      }
+      $iterm connect $net
       eco1_touch $net
     }
     register {
@@ -166,8 +184,9 @@ foreach line [split $patch_text "\n"] {
       set flop [odb::dbInst_create $block [$db findMaster [lindex $fields 3]] $name]
       [$flop findITerm CLK] connect $clock
       [$flop findITerm QN] connect $output
-      [$flop findITerm D] connect [eco1_net [lindex $fields 4]]
-      eco1_touch [eco1_net [lindex $fields 4]]
+      set data [eco1_buffered [eco1_net [lindex $fields 4]]]
+      [$flop findITerm D] connect $data
+      eco1_touch $data
       $flop setOrient $orient
       $flop setLocation [expr {$x + 3 * [[[lindex [$block getRows] 0] getSite] getWidth]}] $y
       $flop setPlacementStatus PLACED
@@ -179,7 +198,7 @@ foreach line [split $patch_text "\n"] {
       eco1_touch $old
       lappend swept_from $old
       $iterm disconnect
-      set net [eco1_net [lindex $fields 3]]
+      set net [eco1_buffered [eco1_net [lindex $fields 3]]]
       $iterm connect $net
       eco1_touch $net
     }

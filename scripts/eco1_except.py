@@ -8,7 +8,7 @@ import re
 import sys
 
 REASON = ("cells of the old cones that the patch leaves without loads, hold buffers of the start that the "
-          "stage removes, one for each that its repair adds, fill cells under the new cells, "
+          "stage removes, one for each that its repair adds, "
           "the new flops of counter 9, which join the clock tree, and the four reset synchronizer stages, "
           "which are replaced in place by flops without an asynchronous reset")
 
@@ -18,7 +18,7 @@ def main():
     names = []
     for line in open(changes):
         kind, _, name = line.strip().partition(' ')
-        if kind in ('removed', 'fill', 'register'):
+        if kind in ('removed', 'register'):
             names.append(name.replace('\\', ''))
     if not names:
         sys.exit(f'eco1_except: {changes} lists no change')
