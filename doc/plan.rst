@@ -341,7 +341,7 @@ Placement
 
 Each new cell starts at the mean of the centres of the nets that it meets, each net's centre the mean of its other pins, repeated eight times so that cells that meet only new cells settle between their neighbours. Nets of more than 16 pins are left out unless a cell meets no other, because selects that span the block pulled the cones of ``response_data`` apart when every pin counted (run p17). The fill cells are lifted, every start cell is locked, and detailed placement legalizes the new cells alone into the gaps, each with one clear site on either side. A new cell that abutted a start cell took the last access point of that cell's scan enable pin in the first trial, and the detailed route stopped on it (DRT-1231). Old fill goes back afterwards wherever no new cell lies, and the stage fills the remaining gaps itself, each from its west end with the widest fill cell that fits, so no start cell moves. The flow's ``filler_placement`` is not used there, because it fills every free site as if no fill cell were placed (67,832 overlaps in trial e7). The start database has no gap, so every gap filled is one that the change left.
 
-A start net whose driver is within 40 ps of setup before the change (29 on run p13, mostly in the tracker's classification and the handshake reset) meets the patch through one BUFx2 placed beside its driver, so that the net carries one small pin more and none of the patch's wire. A net whose worst path ends at a register that the patch takes over is not tapped, because there the buffer would only lengthen the changed path (16 of the 29, on the register read path).
+A start net whose driver is within 150 ps of setup before the change (146 of the 567 that the patch reads on run p16's database) meets the patch through one BUFx2 placed beside its driver, so that the net carries one small pin more and none of the patch's wire. The patch's wire alone took 100 ps from an AO221x1 whose net had 122.8 ps of slack (run p17, attempt e), where only nets within 40 ps were tapped. A net whose paths within 150 ps all end at registers that the patch takes over is not tapped, because there the buffer would only lengthen the changed path (62 of the 146, on the register read path).
 
 Clock tree and scan
 ~~~~~~~~~~~~~~~~~~~

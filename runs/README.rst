@@ -247,10 +247,80 @@ Every run is at ``CHILDREN`` = 32 with 8 threads, timed at SS with the flow SDC 
      - 0 after the third pass
      - not run
      - ``p16_release_1_3_rebuilt.rst``
+   * - p17a
+     - ECO 1 at 9812984 on run p16's ECO database: the nets at M2 pin bars freed, the gaps filled by the stage
+     - ECO 1's route complete (0 violations after three passes); stopped by a script edit during the run (STA-0341)
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0 after the third pass
+     - not run
+     - ``p17_eco1_routed.rst``
+   * - p17b
+     - ECO 1 at 305eae0: hold-buffer exchange by ``remove_buffers``
+     - stopped before the route (GRT-0703)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - ``p17_eco1_routed.rst``
+   * - p17c
+     - ECO 1 at 82f7c60: hold-buffer exchange by odb
+     - ECO 1 routed and filled (0 violations after four passes); final report and stream-out run by hand after a stop at the SDC copy
+     - -245.5 (final report)
+     - -31,395 (final report)
+     - +7.0 (final report)
+     - not run
+     - 0 after the fourth pass
+     - not run
+     - ``p17_eco1_routed.rst``
+   * - p17d
+     - ECO 1 at d7d643a: placement by net centres, setup repair of the patch on the placement estimate
+     - stopped in its first route pass for p17e
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - ``p17_eco1_routed.rst``
+   * - p17e
+     - ECO 1 at 70bb485: SLVT on the start's cells of the missing paths
+     - ECO 1 complete; sign-off FAIL (frozen, slack, electrical, goals, record)
+     - -75.7
+     - -12,110
+     - +4.5
+     - none
+     - 0
+     - 8,622
+     - ``p17_eco1_routed.rst``
+   * - p17f
+     - ECO 1 at cd40aad: taps within 150 ps, setup repair under the class margins
+     - stopped in its first route pass for p17g
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - ``p17_eco1_routed.rst``
+   * - p17g
+     - ECO 1 at 2446d51: the reset pins through their input buffers
+     - ECO 1 complete; sign-off FAIL (slack, goals, record)
+     - -96.3
+     - -1,483
+     - +5.7
+     - none
+     - 0
+     - 8,627 (54.4% after routing)
+     - ``p17_eco1_routed.rst``
 
 From p5 on, WNS, TNS and hold are sign-off's figures on the routed database, with parasitics extracted from the layout. Hold and DRC are not measured before the clock tree and routing. Detailed routing of p4 was stopped in its fifth pass with 5,492 violations, all of them at the SRAM pin edges, which run p5 cured by putting the pins on the routing tracks.
 
-The trials t1 to t4 of release 1.2 ran the tree stage and global route from run p11's database, and their figures are in ``p12_release_1_2.rst``. Trial t6 ran the first version of the clock trim through the ECO stage on a copy of run p12's database and was stopped in its detailed route (``p13_release_1_3.rst``). The trials e1 to e5 ran ECO 1 on run p13's final database and reached no routed database, so their columns are empty. The change in each is in ``e1_eco1_trials.rst``. Run p14 and trial e6 are in ``e6_eco1_reset_mend.rst``. Run p15 is in ``p15_eco_stage_pass_by_pass.rst``, and run p16 with ECO 1's first attempt on its database in ``p16_release_1_3_rebuilt.rst``.
+The trials t1 to t4 of release 1.2 ran the tree stage and global route from run p11's database, and their figures are in ``p12_release_1_2.rst``. Trial t6 ran the first version of the clock trim through the ECO stage on a copy of run p12's database and was stopped in its detailed route (``p13_release_1_3.rst``). The trials e1 to e5 ran ECO 1 on run p13's final database and reached no routed database, so their columns are empty. The change in each is in ``e1_eco1_trials.rst``. Run p14 and trial e6 are in ``e6_eco1_reset_mend.rst``. Run p15 is in ``p15_eco_stage_pass_by_pass.rst``, run p16 with ECO 1's first attempt on its database in ``p16_release_1_3_rebuilt.rst``, and the attempts a to g of run p17, ECO 1 on the same database, in ``p17_eco1_routed.rst``. The figures of p17c are those of the flow's final report at its own extraction, not sign-off's.
 
 ``signoff.csv`` holds sign-off's main figures of run p13 (release 1.3), written by ``make signoff SIGNOFF_FLAGS=--record``. Sign-off's record check compares later runs with it.
 

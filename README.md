@@ -6,11 +6,11 @@ Martos-RDU is the in-network reduction unit of one 400G port of a 25.6 Tb/s swit
 
 The picture is the layout of run p16 (grey SRAMs, blue flops, green logic, orange buffers, magenta clock gates, red taps, dark grey fillers), drawn by `make picture` from the ECO stage's database.
 
-**Main's flow (commit f2fcb35, and later commits change only documents and records) passes sign-off but is not signed off.** Run p16 built it from an empty build folder on 2026-12-27 (`runs/p16_release_1_3_rebuilt.rst`): `make eco` from 14:41 to 18:10 UTC, then sign-off and the project's checks one by one on the ECO stage's database, not as one `make signoff`. It gives `SIGNOFF PASS rdu: 30 passed; not applicable: frozen, antenna, rebuilt, levels`, and the scan shift simulation, the four-state simulation and the SLVT share pass, but the floorplan check fails on utilization (54.2% after routing against at most 54%). Its base is release 1.3's, and its ECO stage now counts the ingress hold paths and routes pass by pass, which ended with no violation after five passes in 36 minutes. Setup at SS is +22.1 ps and hold at FF +9.1 ps, with 3,995 hold buffers. The figures below are run p16's.
+**Main's base flow (commit f2fcb35, and later commits change only ECO 1's stage, documents and records) passes sign-off but is not signed off.** Run p16 built it from an empty build folder on 2026-12-27 (`runs/p16_release_1_3_rebuilt.rst`): `make eco` from 14:41 to 18:10 UTC, then sign-off and the project's checks one by one on the ECO stage's database, not as one `make signoff`. It gives `SIGNOFF PASS rdu: 30 passed; not applicable: frozen, antenna, rebuilt, levels`, and the scan shift simulation, the four-state simulation and the SLVT share pass, but the floorplan check fails on utilization (54.2% after routing against at most 54%). Its base is release 1.3's, and its ECO stage now counts the ingress hold paths and routes pass by pass, which ended with no violation after five passes in 36 minutes. Setup at SS is +22.1 ps and hold at FF +9.1 ps, with 3,995 hold buffers. The figures below are run p16's.
 
 **Release 1.3 passes sign-off but is not signed off.** It is commit 81f95c1, built as run p13: one uninterrupted `make signoff SIGNOFF_FLAGS=--record` in a fresh clone with an empty build folder and the lock folder beside it, from 10:52:10 to 14:57:47 UTC on 2026-12-26. It gives `SIGNOFF PASS rdu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record`, with the lock check passing, and the scan shift simulation, the four-state simulation and the SLVT share pass, but the project's floorplan check fails on utilization (54.1% after routing against at most 54%), so `make signoff` ended with status 2 (`runs/p13_release_1_3.rst`). Release 1.3 is release 1.2 with a clock trim in the ECO stage, which swaps 79 of the late clock groups' own cells to SLVT on the routed tree. Against release 1.2 the balanced registers spread 29.2 ps at SS and 23.6 ps at FF instead of 41.4 and 29.2 ps, setup slack at SS is +19.8 ps instead of +16.2 ps and hold at FF +5.7 ps instead of +6.6 ps, with 3,933 hold buffers and 86.9 mW.
 
-**Release 1.4 (ECO 1: interface revision 2 and the reset mend) is not laid out.** Revision 2 counts late duplicates in a new counter 9, and its reset synchronizers sample both edges of their pins, so that a reset reaches the other clock domain and the ports only from a register (`doc/interface.rst`, section Revision 2). The frozen RTL, model and testbench stay as they are, and the changes are patches in `eco/`. The patched RTL passes the testbench, coverage (100% of lines, 99.57% of branches) and mutants (30 of 30, 19 of 20 in control logic), and the bench fails without the reset mend. In five trials on run p13's database (`runs/e1_eco1_trials.rst`) the detailed router ripped up every net in its first passes and reached no routed database. Both ECO stages now route pass by pass, only the nets without wires and then only nets at a marker. On run p16's database ECO 1's route left 5,854 and then 93 violations and stopped in its third pass on `DRT-1231` at a scan enable pin of a net that kept its wires, and its hold repair added 10 buffers, which would make 4,005 against the job's 4,000. So release 1.4 has no layout, and `rdu_eco1` is not signed off. The mends are complete at commit 369366c, and no layout holds them yet.
+**Release 1.4 (ECO 1: interface revision 2 and the reset mend) is laid out but fails sign-off.** Revision 2 counts late duplicates in a new counter 9, and its reset synchronizers sample both edges of their pins, so that a reset reaches the other clock domain and the ports only from a register (`doc/interface.rst`, section Revision 2). The frozen RTL, model and testbench stay as they are, and the changes are patches in `eco/`. The patched RTL passes the testbench, coverage (100% of lines, 99.57% of branches) and mutants (30 of 30, 19 of 20 in control logic), and the bench fails without the reset mend. Run p17 (`runs/p17_eco1_routed.rst`) laid ECO 1 out on run p16's database at commit 2446d51 (attempt g): its route ended with no violation, and `signoff run signoff/rdu_eco1.toml` gave `SIGNOFF FAIL rdu_eco1 (not signed off): 27 passed; failed: slack, goals, record`. Equivalence with the patched RTL, the frozen check, LVS, DRC, crossings, gate-level simulation and the bench pass, and so do the scan shift simulation, the four-state simulation and the SLVT share (2.34%). Setup at SS misses by 96.3 ps at 46 endpoints of the patched `response_data` register (target at least +15 ps), the stage rerouted 7,042 nets against at most 3,000, it took 57 minutes against 30, and utilization after routing is 54.4% against 54%. Hold at FF is +5.7 ps, with 3,995 hold buffers. So no layout holds the reset mend in a signed-off state, and the layout of attempt g is the best one.
 
 **Release 1.2** is commit b2549d1 (run p12, `runs/p12_release_1_2.rst`), which passes sign-off and is not signed off for the same utilization: setup +16.2 ps at SS, hold +6.6 ps at FF, 3,932 hold buffers, 54.1% utilization after routing, 86.8 mW, and the balanced registers 41.4 and 29.2 ps apart.
 
@@ -61,7 +61,7 @@ The tools are those of the machine: OpenROAD-flow-scripts at `$FLOW_HOME`, Yosys
 | `make place`, `make cts`, `make route`, `make final`, `make gds` | the flow into `build/rdu`, each stage rerun when the content of its inputs changes |
 | `make eco` | the ECO stage on the routed database (`build/rdu/results/asap7/rdu/eco`): the clock trim, then repair only where the extracted slack misses 15 ps of setup or 5 ps of hold, then the final report and the stream-out again |
 | `make eco1-source`, `make eco1-synth` | the frozen `rtl/`, `model/` and `tb/` copied to `build/eco1/source` with the patches of `eco/` applied, and the patched RTL synthesized with the base's settings |
-| `make eco1` | ECO 1 on the base's final database (`build/rdu/results/asap7/rdu/eco1`): the patch found by `scripts/eco_cones.py`, placed, stitched, hold-repaired, routed and filled by `flow/eco1.tcl`, then the final report and the stream-out |
+| `make eco1` | ECO 1 on the base's final database (`build/rdu/results/asap7/rdu/eco1`): the patch found by `scripts/eco_cones.py`, placed, stitched, repaired for setup and hold, routed and filled by `flow/eco1.tcl`, then the final report and the stream-out |
 | `make handoff` | from ECO 1's database: GDS, LEF, a late and an early Liberty view and SPEF at both corners, netlist, SDC and timing reports into `build/handoff` |
 | `make signoff` | the whole flow with the ECO stage, `signoff run signoff/rdu.toml` beside ECO 1, the hand-off views, `signoff run signoff/rdu_eco1.toml`, and the project's own checks on both (scan shift simulation, four-state simulation, SLVT share, floorplan and scan targets) |
 | `make handoff-compare` | the hand-off views against each other and against the database's own timing |
@@ -98,21 +98,23 @@ Closed in release 1.3 (commit 81f95c1, run p13), with sign-off passing:
 - The cause of release 1.2's clock spread: from the balance's estimate to the routed tree the groups moved by -19 to +5 ps at SS and -4 to +13 ps at FF, on the tree's nets above them and more in the north half (`runs/p13_release_1_3.rst`). The ECO stage now trims the routed tree by swapping late groups' own cells to SLVT, which changes no wire, and the balanced registers lie within 29.2 ps at SS and 23.6 ps at FF (aims 35 and 25). The plan's change was reviewed (cases T1 to T5 in `doc/design_review.rst`).
 - Setup +19.8 ps at SS, hold +5.7 ps at FF in both modes, 3,933 hold buffers and 86.9 mW, with the SLVT share (2.27%), IR drop, port budgets and the clocks check held.
 
-Done for release 1.4, not laid out:
+Done for release 1.4, laid out in run p17 and not signed off:
 - Interface revision 2 as a change against revision 1, the RTL, model and testbench patches, the patched copy and its synthesis (`make eco1-source`, `make eco1-synth`), and `signoff/rdu_eco1.toml` with the locked limits under the ECO's name, a `[frozen]` table against the base's final database and the ECO's goals. `signoff run signoff/rdu_eco1.toml --only lock,design,bench` runs in CI.
 - The reset mend (`eco/reset.patch`): each synchronizer samples both edges of its pin, so the synchronized reset is a register of its own clock, and a domain enters reset at the second or third edge after its pin falls. The minimum lengths of revision 2 are 10 `clk` and 6 `clk_axi` cycles. The bench of revision 2 fails without the mend in six of its twelve runs, on a monitor of the ready and valid ports, and its `reset_axi` run drops each reset inside the other clock's cycles of a tree enable, a counter clear and a read. The four-state bench of revision 2 (`eco/xcheck.patch`) checks from the third edge of each clock. The mend was reviewed from the requirements and the plan (cases M1 to M5 in `doc/design_review.rst`).
 - The ECO stages (`flow/eco.tcl`, `flow/eco1.tcl`) take off the hold false path on `in_data` that the global route's settings set, before they judge and repair hold. Runs p12 and p13 read +10.0 and +9.8 ps of hold in the stage where sign-off gave +6.6 and +5.7 ps on the `in_data` paths. On the database that the stage judges (run p15), its worst setup and hold agree with sign-off's to 0.01 ps. On the ECO's own database (run p16) the stage read +9.57 ps of hold after its route and sign-off +9.1 ps, on an ingress path.
 - The patch finder (`scripts/eco_cones.py`): simulation and an ABC SAT sweep of both netlists find the changed registers and copy their cones back to proved-equal nets. It replaces a register whose cell gains or loses an asynchronous set or reset (the four synchronizer stages) in place.
-- ECO 1's stage (`flow/eco1.tcl`): cones applied, dead cells swept, new cells legalized with every start cell locked, the new flops on the free register tree and in one scan chain, hold repair of the new logic alone, and a detailed route run pass by pass, so that it routes only the nets that lost their wires and then repairs only where markers remain. The plan's ECO section was reviewed (cases E1 to E20 in `doc/design_review.rst`).
+- ECO 1's stage (`flow/eco1.tcl`): cones applied, dead cells swept, start nets within 150 ps of setup tapped, new cells placed at their nets' centres and legalized with every start cell locked, the new flops on the free register tree and in one scan chain, a setup repair on the placement estimate (new cells resized, start logic cells to SLVT in place), hold repair of the new logic alone with one start hold buffer removed for each buffer added beyond the start's count, the wires taken off the changed nets and off the nets that end on a pin's M2 bar away from its access point (`flow/eco1_free_nets.py`), a detailed route run pass by pass, and fill placed only in the gaps. The plan's ECO section was reviewed (cases E1 to E20 in `doc/design_review.rst`) before this run's changes, which were not reviewed.
 - The interface specification states the window at a core reset release from the last `clk_axi` cycle before it, and the outcomes that it left open (refused reads, `STATUS` after the fall of `rst_n`, a disable with other bits set, the overflow flag at an enable or a cut, a cut after its tree's entry was written, the fields of a result after a restart, when counter 6 counts, the credit of a multi-beat re-send, queued and in flight).
 
 Open:
-- Release 1.4 has no layout, so `rdu_eco1` and every target of the ECO's job that needs one (sign-off with `frozen`, at most 3,000 rerouted nets, the 30-minute stage, setup and hold, the clock spread, scan shift on the ECO netlist, hold buffers, power, utilization) are open, and no layout holds the reset mend. It stands in `signoff/pending` as `eco1_stage`. The `except` list of the frozen table is written from a routed ECO's changes by `scripts/eco1_except.py` and is not written yet.
-- ECO 1's route on run p16's database stopped in its third pass on `DRT-1231` at `u_tracker.counter[0][12]/SE`, a pin of a net that kept its wires (5,854 and 93 violations after the first two passes). The flop's `SE` pin has an M2 bar of its own, and the net's old wire meets it at one end while the pin's access point lies 1 um away at the other, so a router window whose edge falls between them takes the pin in with no access point inside. In trial e7 the route ended with no violation after three passes once the 1,353 nets that meet such a bar more than 0.4 um from its access point also lost their wires (2,140 in all, of the 3,000 allowed), and the stage then stopped in its fill step, where `filler_placement` filled the sites of the kept fill cells again (67,832 overlaps). Neither mend is in the flow yet (`runs/p16_release_1_3_rebuilt.rst`).
-- On the ingress paths the ECO stage reads more hold than sign-off on the same database (+6.38 against +5.2 ps at `in_data[196]` before its repair in run p15; in run p16 the stage's worst hold after its route, +9.57 ps, lay above sign-off's +9.1 ps at an ingress path), because the constraints take the ingress input delays' reference pin from the register nearest the mean arrival at every loaded corner: the stage loads both corners and picks one register, sign-off loads one corner at a time and picks one for each.
-- Counting the ingress paths, the ECO stage adds 74 hold buffers where run p13's added 12, and the block has 3,995 against the job's 4,000 (`make hold-buffers` on run p16's ECO database: 490 at the SRAM write pins, 1,595 behind the ingress ports, 337 on scan shift, 1,573 others). ECO 1's hold repair added 10 in run p16, which would make 4,005.
-- The bench of revision 2 does not watch the inputs of the other domain's registers, because sign-off's design check refuses a bench that reaches inside the design. Sign-off's crossing check passed on the synthesized netlist of the patched RTL (run p15's record): the reset pins reach only the synchronizers' first stages, and it leaves the paths between `clk` and `clk_axi`, among them those from each synchronized reset, to timing. It has not run on the ECO's final netlist, which does not exist yet.
-- Utilization after routing is 54.1% (54.2% in run p16) against the job's 54%, so the floorplan check fails and releases 1.2 and 1.3 and main's flow are not signed off. Three attempts missed it (54.1%, 54.2% and 54.1% at global route), and power recovery, which met it, cost 12 ps of setup. It stands in `signoff/pending`.
+- Release 1.4 is not signed off (run p17, attempt g): setup at SS misses by 96.3 ps at 46 `response_data` endpoints, where the stage read +15.6 ps on the placement estimate under the class margins. The patched read path runs through the start's read multiplexer and four new cells spread between x = 89 and 137 um, because their other inputs come from the counters across the tracker, and no repair ran on ECO 1's routed database. It stands in `signoff/pending` as `eco1_stage`.
+- ECO 1 rerouted 7,042 nets against the job's 3,000. The stage takes the wires off about 2,140 nets, and its first route pass leaves about 11,000 markers among kept and new wires, whose nets the later passes rip up.
+- ECO 1's stage took 57 minutes from the patch to the stream-out against the job's 30. Each of the route's first two passes visits the whole block and takes about 17 minutes at 8 threads.
+- `runs/signoff.csv` has no row for `rdu_eco1`, which only a release run (`make signoff SIGNOFF_FLAGS=--record`) writes, so sign-off's `record` check fails for the ECO. No `make signoff` ran on this flow, and the hand-off views of ECO 1 were not written.
+- On the ingress paths the ECO stage reads more hold than sign-off on the same database (+6.38 against +5.2 ps at `in_data[196]` before its repair in run p15; in run p16 the stage's worst hold after its route, +9.57 ps, lay above sign-off's +9.1 ps at an ingress path), because the constraints take the ingress input delays' reference pin from the register nearest the mean arrival at every loaded corner: the stage loads both corners and picks one register, sign-off loads one corner at a time and picks one for each. In ECO 1 the 32 new flops moved the mean, and sign-off's reference register for the port inputs changed from `u_result.g_entry[7].value[23]` to `u_column_4.g_entry[7].value[38]`, so the stage read +8.90 ps where sign-off read +4.5 ps in attempt e and +5.7 ps in attempt g of run p17, at `scan_in[1]` and the ingress paths.
+- Counting the ingress paths, the ECO stage adds 74 hold buffers where run p13's added 12, and the block has 3,995 against the job's 4,000 (`make hold-buffers` on run p16's ECO database: 490 at the SRAM write pins, 1,595 behind the ingress ports, 337 on scan shift, 1,573 others). ECO 1's hold repair adds 8 and its patch removes 8 with the old cones, so ECO 1 also has 3,995 (run p17, attempt g), and its exchange of start hold buffers did not act.
+- The bench of revision 2 does not watch the inputs of the other domain's registers, because sign-off's design check refuses a bench that reaches inside the design. Sign-off's crossing check passed on the synthesized netlist of the patched RTL (run p15's record): the reset pins reach only the synchronizers' first stages, and it leaves the paths between `clk` and `clk_axi`, among them those from each synchronized reset, to timing. On ECO 1's final database of run p17 (attempt g) sign-off's crossing check passed.
+- Utilization after routing is 54.1% (54.2% in run p16, 54.4% for ECO 1 in run p17) against the job's 54%, so the floorplan check fails and releases 1.2 and 1.3 and main's flow are not signed off. Three attempts missed it (54.1%, 54.2% and 54.1% at global route), and power recovery, which met it, cost 12 ps of setup. It stands in `signoff/pending`.
 - The routed slack of the tracker and of the rest fell further below the estimate in run p12 than in run p11, so the ECO stage repairs and routes again the nets that its repair touched. The margins that run p12's correlation gives were not set, and the plan says why. The scan inputs and the ingress paths keep hold margins below the derived ones, to hold the hold-buffer count.
 - 1,595 hold buffers remain behind the ingress ports. The early clock that would cover the derate on a port path is bounded by the port skew window at SS.
 - The route pass by pass reads back about 1,326 markers of the routed database that are not in it at the end of the route stage: metal spacing between the clock tree's root nets, which carry a non-default rule, and `VDD` or `VSS` (run p16, on the base's final database with nothing changed). Its first two passes therefore each take about as long as a full pass of the router (15 and 16 minutes in run p16), and the second reroutes those root nets near the rails after the clock trim. Sign-off's routing check holds such nets to the LEF's spacing, and passed. The stage gives the route up for the full route after five passes without a lower count or 40 passes in all.
