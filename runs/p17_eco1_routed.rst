@@ -155,12 +155,23 @@ The project's own checks on attempt g's database (``make eco1-checks``) gave::
       not met  utilization: 54.4% after routing, planned 52% at placement, allowed at most 54%
     FAIL check_floorplan: not met: utilization
 
+Trial: SLVT on the routed ECO 1 (flow/eco1_trim.tcl)
+----------------------------------------------------
+
+``flow/eco1_trim.tcl`` is a session on ECO 1's filled database that extracts the routed layout, holds registers, clock cells, hold buffers and every net, and lets ``repair_timing -setup -sequence vt_swap`` take the logic cells of the missing paths to SLVT, which changes no wire. A swap that also changed a cell's size is taken back to the old size at SLVT, and every swap is taken back if the block's worst hold falls. It is not part of ``make eco1``. It ran once by hand on attempt g's database, after sign-off, with the incremental global route open (without it the resizer's swaps stopped the session with signal 11 in ``GlobalRouter::addDirtyNet``). At its own extraction::
+
+    eco1_trim: routed              clk -96.32   clk_axi -87.18   worst slack min 6.23
+    eco1_trim: 109 of 37356 logic cells to SLVT, worst hold 6.23 ps before and 6.23 ps after
+    eco1_trim: after the swaps     clk -16.03   clk_axi -39.55
+
+102 cells changed their threshold (the other 7 of the 109 were SLVT already and went back to their own size). The trial's database was not kept: attempt g's filled database was put back, so the build folder holds what ``make eco1`` made, and no final report, stream-out or sign-off ran on the trial.
+
 What was not run
 ----------------
 
 - The hand-off views (``make handoff``) of attempt g were not written, and no ``make signoff`` ran, so the base was not signed off again in this run, and ``runs/signoff.csv`` has no row for ``rdu_eco1``.
 - Sign-off ran on attempt e's database only as a copy in a clone, as described above. Attempts a, b, d and f reached no final database.
 - The figures of attempt c are those of the flow's final report. Its database was deleted when the next attempt started.
-- The stage's setup repair works on the placement estimate, which fell 90 to 110 ps short of the routed layout on the patch's read path in attempts e and g. No attempt repaired setup on the routed database of ECO 1.
+- The stage's setup repair works on the placement estimate, which fell 90 to 110 ps short of the routed layout on the patch's read path in attempts e and g. Setup was repaired on ECO 1's routed database only in the trial above, which is not in the flow.
 - The 30-minute target for the stage was missed in every attempt (2,864 s and 3,418 s from the patch to the stream-out). Each of the first two route passes visits the whole block and takes about 17 minutes at 8 threads.
 - At most 3,000 rerouted nets was missed (7,054 and 7,042). The stage took the wires off about 2,140 nets, and its marker passes rerouted the rest.

@@ -107,7 +107,7 @@ Done for release 1.4, laid out in run p17 and not signed off:
 - The interface specification states the window at a core reset release from the last `clk_axi` cycle before it, and the outcomes that it left open (refused reads, `STATUS` after the fall of `rst_n`, a disable with other bits set, the overflow flag at an enable or a cut, a cut after its tree's entry was written, the fields of a result after a restart, when counter 6 counts, the credit of a multi-beat re-send, queued and in flight).
 
 Open:
-- Release 1.4 is not signed off (run p17, attempt g): setup at SS misses by 96.3 ps at 46 `response_data` endpoints, where the stage read +15.6 ps on the placement estimate under the class margins. The patched read path runs through the start's read multiplexer and four new cells spread between x = 89 and 137 um, because their other inputs come from the counters across the tracker, and no repair ran on ECO 1's routed database. It stands in `signoff/pending` as `eco1_stage`.
+- Release 1.4 is not signed off (run p17, attempt g): setup at SS misses by 96.3 ps at 46 `response_data` endpoints, where the stage read +15.6 ps on the placement estimate under the class margins. The patched read path runs through the start's read multiplexer and four new cells spread between x = 89 and 137 um, because their other inputs come from the counters across the tracker, and the stage repairs setup only on that estimate. `flow/eco1_trim.tcl`, which takes logic cells of the missing paths to SLVT on the routed database without changing a wire, is not part of `make eco1` yet: run once by hand on attempt g's database at commit 2446d51 with this script, it took the worst setup at its own extraction from -96.3 to -39.6 ps with hold unchanged, and no sign-off ran on it. It stands in `signoff/pending` as `eco1_stage`.
 - ECO 1 rerouted 7,042 nets against the job's 3,000. The stage takes the wires off about 2,140 nets, and its first route pass leaves about 11,000 markers among kept and new wires, whose nets the later passes rip up.
 - ECO 1's stage took 57 minutes from the patch to the stream-out against the job's 30. Each of the route's first two passes visits the whole block and takes about 17 minutes at 8 threads.
 - `runs/signoff.csv` has no row for `rdu_eco1`, which only a release run (`make signoff SIGNOFF_FLAGS=--record`) writes, so sign-off's `record` check fails for the ECO. No `make signoff` ran on this flow, and the hand-off views of ECO 1 were not written.
