@@ -94,15 +94,22 @@ if {$hold_after < $hold_before - 1e-13} {
     $inst swapMaster [$db findMaster [dict get $before [$inst getName]]]
   }
   puts "eco1_trim: swaps taken back for hold"
+  set swapped {}
 }
 eco1_trim_report "after the swaps"
 
-global_route -end_incremental
 foreach inst [$block getInsts] {
   $inst setDoNotTouch 0
 }
 foreach net [$block getNets] {
   $net setDoNotTouch 0
 }
-write_db $out/6_1_fill.odb
+# the swaps are written as a list and made on a fresh copy of the database,
+# because this session's swaps took the wires off the 281 nets of the
+# swapped cells
+set stream [open $out/7_eco1_trim_swaps.tcl w]
+foreach inst $swapped {
+  puts $stream [list eco1_trim_swap [$inst getName] [[$inst getMaster] getName]]
+}
+close $stream
 puts "eco1_trim: [expr {[clock seconds] - $start_time}] s"

@@ -45,8 +45,9 @@ eco1-synth: eco1-source
 	fi
 
 # eco 1 on the base's final database: the patch is found from the routed
-# netlist and the new synthesis, and applied, placed, routed and filled there
-ECO1_INPUTS = flow/eco1.tcl flow/eco1_free_nets.py flow/step_route.tcl scripts/eco_cones.py
+# netlist and the new synthesis, and applied, placed, routed and filled there,
+# then the routed logic of the missing paths is swapped to slvt
+ECO1_INPUTS = flow/eco1.tcl flow/eco1_free_nets.py flow/eco1_trim.tcl flow/eco1_trim_apply.tcl flow/step_route.tcl scripts/eco_cones.py
 ECO1_CONES = $(ECO1_RESULTS)/cones
 LIBERTY_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 eco1_key = $(call key,$(ECO1_INPUTS) $(ECO1_RESULTS)/1_2_yosys.v,$(eco_key))
@@ -68,6 +69,10 @@ eco1: eco eco1-synth
 			ECO1_SDC=$(abspath $(ECO_RESULTS))/6_1_fill.sdc ECO1_CHAINS=$(abspath $(RESULTS))/scan_chains.txt \
 			ECO1_PATCH=$(abspath $(ECO1_CONES))/patch.tsv ECO1_DIR=$(abspath $(ECO1_RESULTS)) \
 			RUN_SCRIPT=$(ROOT)/flow/eco1.tcl RUN_LOG_NAME_STEM=7_eco1 run && \
+		$(ORFS) FLOW_VARIANT=eco1 DONT_USE_CELLS="$(DONT_USE)" \
+			RUN_SCRIPT=$(ROOT)/flow/eco1_trim.tcl RUN_LOG_NAME_STEM=7_eco1_trim run && \
+		$(ORFS) FLOW_VARIANT=eco1 DONT_USE_CELLS="$(DONT_USE)" \
+			RUN_SCRIPT=$(ROOT)/flow/eco1_trim_apply.tcl RUN_LOG_NAME_STEM=7_eco1_trim_apply run && \
 		$(ORFS) FLOW_VARIANT=eco1 DONT_USE_CELLS="$(DONT_USE)" do-6_report do-gds && \
 		echo "eco1: $$(( $$(date +%s) - start )) s from the patch to the stream-out" | tee $(ECO1_RESULTS)/eco1_time.txt && \
 		echo $$key > $(STAMPS)/eco1; \
