@@ -1,7 +1,7 @@
 Run p17: ECO 1 routed on run p16's database
 ===========================================
 
-Run p17 is ``make eco1`` on run p16's ECO database, which the build folder kept from the last session, on 2026-12-27 from 20:51 UTC. It took five attempts, a to e, each at the commit named below. The base and its ECO stage were not run again: their stamps matched the committed stage inputs.
+Run p17 is ``make eco1`` on run p16's ECO database, which the build folder kept from the last session, on 2026-12-27 from 20:51 UTC. It took eight attempts, a to h, each at the commit named below, until 01:40 UTC on 2026-12-28. The base and its ECO stage were not run again: their stamps matched the committed stage inputs.
 
 Attempt a: the freed nets and the fill (9812984)
 ------------------------------------------------
@@ -155,23 +155,86 @@ The project's own checks on attempt g's database (``make eco1-checks``) gave::
       not met  utilization: 54.4% after routing, planned 52% at placement, allowed at most 54%
     FAIL check_floorplan: not met: utilization
 
-Trial: SLVT on the routed ECO 1 (flow/eco1_trim.tcl)
-----------------------------------------------------
+Attempt h: SLVT on the routed ECO 1 (98f316d)
+---------------------------------------------
 
-``flow/eco1_trim.tcl`` is a session on ECO 1's filled database that extracts the routed layout, holds registers, clock cells, hold buffers and every net, and lets ``repair_timing -setup -sequence vt_swap`` take the logic cells of the missing paths to SLVT, which changes no wire. A swap that also changed a cell's size is taken back to the old size at SLVT, and every swap is taken back if the block's worst hold falls. It is not part of ``make eco1``. It ran once by hand on attempt g's database, after sign-off, with the incremental global route open (without it the resizer's swaps stopped the session with signal 11 in ``GlobalRouter::addDirtyNet``). At its own extraction::
+``flow/eco1_trim.tcl`` is a session on ECO 1's filled database that extracts the routed layout, holds registers, clock cells, hold buffers and every net, and lets ``repair_timing -setup -sequence vt_swap`` take the logic cells of the missing paths to SLVT, which changes no wire. A swap that also changed a cell's size is taken back to the old size at SLVT, and every swap is taken back if the block's worst hold falls. Without the incremental global route open, the resizer's first swap stopped the session with signal 11 in ``GlobalRouter::addDirtyNet``. With it open, the swaps took the wires off the 281 nets of the swapped cells (the final report then read +22.01 ps of setup and -9.41 ps of hold on a partly unrouted layout, and the check that the stage now makes reported ``eco1_trim: 281 nets lost their wires``). So the session writes its swaps as a list, and ``flow/eco1_trim_apply.tcl`` makes them on a fresh copy of the database, checks that no net lost its wires and writes it. Both are stages of ``make eco1`` since 98f316d.
+
+``flow/eco1.tcl`` did not change, so the trim, the apply step, the final report and the stream-out ran by hand with the recipe's commands on attempt g's filled database, and the stage was stamped with 98f316d's key. ``make eco1`` was not run end to end at 98f316d. The trim read::
 
     eco1_trim: routed              clk -96.32   clk_axi -87.18   worst slack min 6.23
-    eco1_trim: 109 of 37356 logic cells to SLVT, worst hold 6.23 ps before and 6.23 ps after
+    eco1_trim: 102 of 37356 logic cells to SLVT, worst hold 6.23 ps before and 6.23 ps after
     eco1_trim: after the swaps     clk -16.03   clk_axi -39.55
 
-102 cells changed their threshold (the other 7 of the 109 were SLVT already and went back to their own size). The trial's database was not kept: attempt g's filled database was put back, so the build folder holds what ``make eco1`` made, and no final report, stream-out or sign-off ran on the trial.
+and the final report read::
+
+    worst slack max -39.55
+    worst slack min 4.72
+    tns max -198.37
+
+Sign-off (``signoff run signoff/rdu_eco1.toml``, on its own) gave::
+
+    fail setup/func/SS: -0.039551 ns (at least 0), u_reset_core.stage_2$_DFF_P_/QN to u_regs.axi_rdata[23]$_SDFFCE_PP0P_/D; 6 of 24354 endpoints miss, by 0.1984 ns in all
+    fail nets_rerouted: 7042 (at most 3000)
+    fail setup_slack_func_SS_ns: -0.039551 (at least 0.015)
+    SIGNOFF FAIL rdu_eco1 (not signed off): 27 passed; failed: slack, goals, record; not applicable: antenna, rebuilt, levels, faults
+
+with hold +5.7 ps at FF and 86.93 mW, and every other check passing as in attempt g, the frozen check included. The six endpoints that miss are ``axi_rdata`` bits reached from the core reset synchronizer's second stage (``clk`` to ``clk_axi``). ``make eco1-checks`` gave ``SCAN SHIFT PASS``, ``XCHECK PASS`` and an SLVT share of 2.52%, and the floorplan check failed on utilization (54.4%) as before.
+
+Attempt h's database is the best layout of release 1.4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run p16, release 1.3 database
+     - p17e
+     - p17g
+     - p17h
+     - target
+   * - setup at SS (sign-off)
+     - +22.1 ps
+     - -75.7 ps (516 endpoints)
+     - -96.3 ps (46 endpoints)
+     - -39.6 ps (6 endpoints)
+     - at least +15 ps
+   * - hold at FF (sign-off)
+     - +9.1 ps
+     - +4.5 ps
+     - +5.7 ps
+     - +5.7 ps
+     - at least +5 ps
+   * - rerouted nets
+     - none
+     - 7,054
+     - 7,042
+     - 7,042
+     - at most 3,000
+   * - hold buffers
+     - 3,995
+     - 3,995
+     - 3,995
+     - 3,995
+     - at most 4,000
+   * - power at TT
+     - 86.88 mW
+     - 86.93 mW
+     - 86.93 mW
+     - 86.93 mW
+     - at most 87.5 mW
+   * - utilization after routing
+     - 54.2%
+     - not run
+     - 54.4%
+     - 54.4%
+     - at most 54%
 
 What was not run
 ----------------
 
-- The hand-off views (``make handoff``) of attempt g were not written, and no ``make signoff`` ran, so the base was not signed off again in this run, and ``runs/signoff.csv`` has no row for ``rdu_eco1``.
+- The hand-off views (``make handoff``) were not written, and no ``make signoff`` ran, so the base was not signed off again in this run, and ``runs/signoff.csv`` has no row for ``rdu_eco1``.
 - Sign-off ran on attempt e's database only as a copy in a clone, as described above. Attempts a, b, d and f reached no final database.
 - The figures of attempt c are those of the flow's final report. Its database was deleted when the next attempt started.
-- The stage's setup repair works on the placement estimate, which fell 90 to 110 ps short of the routed layout on the patch's read path in attempts e and g. Setup was repaired on ECO 1's routed database only in the trial above, which is not in the flow.
+- The stage's setup repair works on the placement estimate, which fell 90 to 110 ps short of the routed layout on the patch's read path in attempts e and g. The threshold swaps of attempt h are the only repair on ECO 1's routed database, and they change no cell's size.
 - The 30-minute target for the stage was missed in every attempt (2,864 s and 3,418 s from the patch to the stream-out). Each of the first two route passes visits the whole block and takes about 17 minutes at 8 threads.
 - At most 3,000 rerouted nets was missed (7,054 and 7,042). The stage took the wires off about 2,140 nets, and its marker passes rerouted the rest.
