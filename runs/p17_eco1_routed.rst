@@ -181,7 +181,7 @@ Sign-off (``signoff run signoff/rdu_eco1.toml``, on its own) gave::
 
 with hold +5.7 ps at FF and 86.93 mW, and every other check passing as in attempt g, the frozen check included. The six endpoints that miss are ``axi_rdata`` bits reached from the core reset synchronizer's second stage (``clk`` to ``clk_axi``). ``make eco1-checks`` gave ``SCAN SHIFT PASS``, ``XCHECK PASS`` and an SLVT share of 2.52%, and the floorplan check failed on utilization (54.4%) as before.
 
-Attempt h's database is the best layout of release 1.4.
+Attempt h's database is the best layout of release 1.4. ``make handoff`` then wrote its views (GDS, LEF, netlist, the late and early Liberty views and SPEF at both corners, the SDC and the timing reports), each corner in a session of its own. Those sessions read -39.55 ps of setup at SS and +5.68 ps of hold at FF, sign-off's figures, where the stage with both corners loaded had read +8.90 ps of hold. ``make handoff-compare`` gave ``HANDOFF COMPARE PASS`` (the latest and earliest clock-to-output of the 605 timed outputs within 0.12 ps of the block).
 
 .. list-table::
    :header-rows: 1
@@ -232,7 +232,7 @@ Attempt h's database is the best layout of release 1.4.
 What was not run
 ----------------
 
-- The hand-off views (``make handoff``) were not written, and no ``make signoff`` ran, so the base was not signed off again in this run, and ``runs/signoff.csv`` has no row for ``rdu_eco1``.
+- No ``make signoff`` ran, so the base was not signed off again in this run, and ``runs/signoff.csv`` has no row for ``rdu_eco1``.
 - Sign-off ran on attempt e's database only as a copy in a clone, as described above. Attempts a, b, d and f reached no final database.
 - The figures of attempt c are those of the flow's final report. Its database was deleted when the next attempt started.
 - The stage's setup repair works on the placement estimate, which fell 90 to 110 ps short of the routed layout on the patch's read path in attempts e and g. The threshold swaps of attempt h are the only repair on ECO 1's routed database, and they change no cell's size.

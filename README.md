@@ -110,7 +110,7 @@ Open:
 - Release 1.4 is not signed off (run p17, attempt h): setup at SS misses by 39.6 ps at 6 `axi_rdata` endpoints reached from `u_reset_core.stage_2`. The stage repairs setup on the placement estimate, which fell about 110 ps short of the routed layout on the patched read path (attempt g, -96.3 ps at `response_data`), and on the routed database it only swaps logic cells to SLVT, which change no size or wire. The patched cones' cells lie between x = 89 and 137 um, because their other inputs come from the counters across the tracker. It stands in `signoff/pending` as `eco1_stage`.
 - ECO 1 rerouted 7,042 nets against the job's 3,000. The stage takes the wires off about 2,140 nets, and its first route pass leaves about 11,000 markers among kept and new wires, whose nets the later passes rip up.
 - ECO 1's stage took 57 minutes from the patch to the stream-out against the job's 30 (attempt g; the SLVT swaps add about six minutes). Each of the route's first two passes visits the whole block and takes about 17 minutes at 8 threads.
-- `runs/signoff.csv` has no row for `rdu_eco1`, which only a release run (`make signoff SIGNOFF_FLAGS=--record`) writes, so sign-off's `record` check fails for the ECO. No `make signoff` ran on this flow, and the hand-off views of ECO 1 were not written.
+- `runs/signoff.csv` has no row for `rdu_eco1`, which only a release run (`make signoff SIGNOFF_FLAGS=--record`) writes, so sign-off's `record` check fails for the ECO. No `make signoff` ran on this flow. The hand-off views of attempt h were written by `make handoff` and pass `make handoff-compare`.
 - On the ingress paths the ECO stage reads more hold than sign-off on the same database (+6.38 against +5.2 ps at `in_data[196]` before its repair in run p15; in run p16 the stage's worst hold after its route, +9.57 ps, lay above sign-off's +9.1 ps at an ingress path), because the constraints take the ingress input delays' reference pin from the register nearest the mean arrival at every loaded corner: the stage loads both corners and picks one register, sign-off loads one corner at a time and picks one for each. In ECO 1 the 32 new flops moved the mean, and sign-off's reference register for the port inputs changed from `u_result.g_entry[7].value[23]` to `u_column_4.g_entry[7].value[38]`, so the stage read +8.90 ps where sign-off read +4.5 ps in attempt e and +5.7 ps in attempt g of run p17, at `scan_in[1]` and the ingress paths.
 - Counting the ingress paths, the ECO stage adds 74 hold buffers where run p13's added 12, and the block has 3,995 against the job's 4,000 (`make hold-buffers` on run p16's ECO database: 490 at the SRAM write pins, 1,595 behind the ingress ports, 337 on scan shift, 1,573 others). ECO 1's hold repair adds 8 and its patch removes 8 with the old cones, so ECO 1 also has 3,995 (run p17, attempt g), and its exchange of start hold buffers did not act.
 - The bench of revision 2 does not watch the inputs of the other domain's registers, because sign-off's design check refuses a bench that reaches inside the design. Sign-off's crossing check passed on the synthesized netlist of the patched RTL (run p15's record): the reset pins reach only the synchronizers' first stages, and it leaves the paths between `clk` and `clk_axi`, among them those from each synchronized reset, to timing. On ECO 1's final database of run p17 (attempt g) sign-off's crossing check passed.
