@@ -355,7 +355,7 @@ Every start cell and start net is held (dont_touch) through the repairs, except 
 
 Only nets whose pins changed or moved lose their wires, and the incremental global route and the detailed route route them again. Every pin of those nets must have an access point after placement, which is checked before the detailed route starts. The target is at most 3,000 rerouted nets and 30 minutes for the stage at 8 threads. Started on a routed database, the detailed router's own schedule rips up every net in its first passes and works through the whole block (18 minutes and 22 GB a pass in trials e1 to e5, which stopped on pins of untouched nets without access points, DRT-1231). The stage therefore runs the router's passes one by one: one pass that routes only the nets without wires, then passes that rip up only the nets at a marker, until none is left, 40 passes have run or five passes in a row have not lowered the count. Nets that the patch did not touch keep their wires unless a marker falls on them, or unless a wire ends on a pin's own M2 shape more than 0.4 um from every preferred access point of that pin. The pins of SDFHx1 (``D``, ``SI``, ``SE``) are M2 bars about 1 um long, and where a kept wire meets the bar at one end and the access point lies at the other, a router window whose edge falls between the two takes the pin in with no access point inside, and the route stops (DRT-1231 at ``u_tracker.counter[0][12]/SE`` in run p16). ``flow/eco1_free_nets.py`` lists those nets on the placed database. Ends within 0.4 um are kept, because at 0.2 um the list held 9,733 nets. Holding the untouched nets as fixed special wiring was tried too and left corner-spacing markers that the router did not see.
 
-After the fill, the routed layout is extracted and the logic cells of the paths that still miss 15 ps of setup may go to SLVT, as in the clock trim: registers, clock cells, hold buffers and every net are held, a swap keeps the cell's size, and every swap is taken back if the block's worst hold falls. The resizer's session takes the wires off the nets of the cells that it swaps, so it only writes the swaps as a list, and a session on a fresh copy of the filled database makes them and checks that every net kept its wires.
+After the fill, the routed layout is extracted and the cells of the paths that still miss 15 ps of setup are swapped in place, so that no cell moves and no wire changes. First, a hold buffer of the stage's own repair on such a path becomes the plain buffer of its width (HB4xp67 to BUFx4, about 25 ps at SS instead of 105), where its output keeps 20 ps of hold. The stage's hold repair sees the new nets without wires, so it pads some that need no padding: in run p17 six of its eight buffers sat on ``axi_rdata`` inputs that kept 90 to 107 ps of hold at FF in sign-off, and those inputs missed setup by up to 39.6 ps. Taking such a buffer out would reroute its nets, and a route pass on the routed database visits the whole block (17 minutes, and a pin without an access point stopped the second pass with DRT-1231). Next, the scan registers at either end of a missing path go to SLVT where every path into and out of them keeps 10 ps of hold, and then the logic cells, with clock cells, hold buffers and every net held. A swap keeps the cell's size, and every swap is taken back if the block's worst hold falls. The resizer's session takes the wires off the nets of the cells that it swaps, so it only writes the swaps as a list. A session on a fresh copy of the filled database makes them, checks that every net kept its wires, and ``flow/eco1_pin_cover.py`` checks that a shape of each swapped cell's nets still meets each of its connected pins, since BUFx4's pins are not HB4xp67's.
 
 The register read path was run p13's worst setup path (``u_regs.access_word[0]`` to ``u_regs.response_data[1]``, +19.8 ps at SS). Revision 2 adds one input to the counter read multiplexer, so the patched ``response_data`` cone is up to one level deeper in the counter branch. Its start nets are not tapped. The setup repair sizes the new cone's cells, which synthesis gives at strength one, and takes the start's cells ahead of it to SLVT where the path still misses.
 

@@ -5,23 +5,8 @@ set db [ord::get_db]
 set out $::env(RESULTS_DIR)
 set start_time [clock seconds]
 
-set ::clock_tree_built 1
-read_sdc $::env(RDU_SDC)
-set_propagated_clock [all_clocks]
-
-# parasitics of the routed layout, one read per corner, and the constraints
-# again so that the port delays count from the mean arrival on it
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $out/7_eco1_trim.spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $out/7_eco1_trim.spef
-}
-read_sdc $::env(RDU_SDC)
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $out/7_eco1_trim.spef
-}
-unset_path_exceptions -hold -from [get_ports in_data*]
+source $::env(RDU_FLOW)/eco1_routed.tcl
+eco1_routed_timing $out/7_eco1_trim.spef
 
 proc eco1_trim_report {stage} {
   puts "eco1_trim: $stage"
@@ -34,9 +19,10 @@ proc eco1_trim_report {stage} {
 }
 eco1_trim_report "routed"
 
-# setup on the routed layout: logic cells on the missing paths go to SLVT,
-# whose cells have the footprint and pins of the LVT ones, so no wire
-# changes. Registers, clock cells, hold buffers and every net are held.
+# setup on the routed layout: cells on the missing paths are swapped for
+# cells of the same footprint, so no wire changes. The resizer swaps logic
+# cells to SLVT, with registers, clock cells, hold buffers and every net held,
+# after the hold buffers and registers that this script swaps itself.
 set before [dict create]
 set free 0
 foreach inst [$block getInsts] {
@@ -62,7 +48,84 @@ foreach net [$block getNets] {
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 set hold_before [sta::worst_slack_cmd min]
-if {[catch {repair_timing -setup -setup_margin 15 -sequence "vt_swap" -skip_pin_swap -verbose} message]} {
+
+# hold buffers of the stage's own repair on paths under the goal become the
+# plain buffer of their width, whose pins take the same access points
+# (BUFx4 for HB4xp67), where their output keeps 20 ps of hold. That repair
+# timed the new nets without wires, because read_spef drops the estimates of
+# the nets that it does not name, so it padded paths that need no padding:
+# in run p17 six of its eight buffers sat on axi_rdata inputs that kept 90 to
+# 107 ps of hold at FF in sign-off, and those inputs missed setup by up to
+# 39.6 ps. Taking the buffers out would reroute their nets, and a route
+# pass on this database visits the whole block.
+set goal 15
+set stream [open $out/eco1_changes.txt]
+set changes [split [string trim [read $stream]] "\n"]
+close $stream
+set unpadded 0
+foreach line $changes {
+  lassign $line kind name
+  if {$kind ne "added" || ![string match hold* $name]} continue
+  set inst [$block findInst $name]
+  set master [$inst getMaster]
+  set plain [$db findMaster [regsub {^HB([0-9])xp67} [$master getName] {BUFx\1}]]
+  if {$plain eq "NULL" || $plain eq $master || [$plain getWidth] != [$master getWidth]} continue
+  set output [get_pins $name/Y]
+  if {[get_property $output slack_max] >= $goal} continue
+  $inst setDoNotTouch 0
+  $inst swapMaster $plain
+  set hold [get_property $output slack_min]
+  if {$hold < 20} {
+    $inst swapMaster $master
+  }
+  $inst setDoNotTouch 1
+  if {$hold < 20} continue
+  puts [format "eco1_trim: %s to %s, setup %.1f ps, hold %.1f ps" $name [$plain getName] [get_property $output slack_max] $hold]
+  incr unpadded
+}
+puts "eco1_trim: $unpadded hold buffers to plain buffers"
+
+# the scan registers at either end of a path under the goal go to SLVT too,
+# with the same footprint and pins, where every path into and out of them
+# keeps 10 ps of hold at SLVT (the 5 ps target and 5 ps to spare). In a session on run p17 attempt h, the access_word and
+# response_data registers at SLVT took response_data[15] from -16.0 to +1.5 ps.
+# the paths are read whole before any swap, which would leave them stale
+set ends {}
+foreach path [find_timing_paths -path_delay max -slack_max $goal -group_path_count 1000 -endpoint_path_count 1] {
+  foreach pin [list [get_property $path startpoint] [get_property $path endpoint]] {
+    set cell [get_cells -quiet -of_objects $pin]
+    if {[llength $cell] == 1} {
+      lappend ends $cell
+    }
+  }
+}
+set flops {}
+foreach cell $ends {
+  set inst [sta::sta_to_db_inst $cell]
+  set master [$inst getMaster]
+  if {![string match SDFH* [$master getName]] || [lsearch -exact $flops $inst] >= 0} continue
+  set faster [$db findMaster [regsub {_ASAP7_75t_L$} [$master getName] {_ASAP7_75t_SL}]]
+  if {$faster eq "NULL" || $faster eq $master || [$faster getWidth] != [$master getWidth]} continue
+  $inst setDoNotTouch 0
+  $inst swapMaster $faster
+  set hold_left 1
+  foreach cell_pin [get_pins -of_objects $cell] {
+    if {[get_property $cell_pin lib_pin_name] ni {D SI QN}} continue
+    set slack [get_property $cell_pin slack_min]
+    if {$slack ne "" && $slack < 10} {
+      set hold_left 0
+    }
+  }
+  if {$hold_left} {
+    lappend flops $inst
+  } else {
+    $inst swapMaster $master
+  }
+  $inst setDoNotTouch 1
+}
+puts "eco1_trim: [llength $flops] registers to SLVT"
+
+if {[catch {repair_timing -setup -setup_margin $goal -sequence "vt_swap" -skip_pin_swap -verbose} message]} {
   puts "eco1_trim: repair_timing -setup stopped: $message"
 }
 
@@ -87,10 +150,11 @@ foreach inst [$block getInsts] {
 
 # the swaps stand only if the block's worst hold stays where it was
 set hold_after [sta::worst_slack_cmd min]
-puts [format "eco1_trim: %d of %d logic cells to SLVT, worst hold %.2f ps before and %.2f ps after" \
+puts [format "eco1_trim: %d cells swapped (%d logic cells free), worst hold %.2f ps before and %.2f ps after" \
   [llength $swapped] $free [expr {$hold_before * 1e12}] [expr {$hold_after * 1e12}]]
 if {$hold_after < $hold_before - 1e-13} {
   foreach inst $swapped {
+    $inst setDoNotTouch 0
     $inst swapMaster [$db findMaster [dict get $before [$inst getName]]]
   }
   puts "eco1_trim: swaps taken back for hold"

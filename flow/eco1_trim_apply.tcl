@@ -26,4 +26,10 @@ foreach net [$block getNets] {
 if {$unrouted > 0} {
   error "eco1_trim: $unrouted nets lost their wires"
 }
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
+
+# a hold buffer that became a plain buffer has pins of another shape, so every
+# swapped cell's wires must still land on its pins
+write_db $::env(RESULTS_DIR)/7_eco1_trim_apply.odb
+exec $::env(OPENROAD_EXE) -python -exit $::env(RDU_FLOW)/eco1_pin_cover.py \
+  $::env(RESULTS_DIR)/7_eco1_trim_apply.odb $::env(RESULTS_DIR)/7_eco1_trim_swaps.tcl >@ stdout 2>@ stderr
+file rename -force $::env(RESULTS_DIR)/7_eco1_trim_apply.odb $::env(RESULTS_DIR)/6_1_fill.odb

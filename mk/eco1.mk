@@ -45,9 +45,11 @@ eco1-synth: eco1-source
 	fi
 
 # eco 1 on the base's final database: the patch is found from the routed
-# netlist and the new synthesis, and applied, placed, routed and filled there,
-# then the routed logic of the missing paths is swapped to slvt
-ECO1_INPUTS = flow/eco1.tcl flow/eco1_free_nets.py flow/eco1_trim.tcl flow/eco1_trim_apply.tcl flow/step_route.tcl scripts/eco_cones.py
+# netlist and the new synthesis, and applied, placed, routed and filled there.
+# On the routed database the hold buffers that setup cannot afford become
+# plain buffers of their width, and the cells of the missing paths go to slvt.
+ECO1_INPUTS = flow/eco1.tcl flow/eco1_free_nets.py flow/eco1_pin_cover.py flow/eco1_routed.tcl \
+	flow/eco1_trim.tcl flow/eco1_trim_apply.tcl flow/step_route.tcl scripts/eco_cones.py
 ECO1_CONES = $(ECO1_RESULTS)/cones
 LIBERTY_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 eco1_key = $(call key,$(ECO1_INPUTS) $(ECO1_RESULTS)/1_2_yosys.v,$(eco_key))
