@@ -327,10 +327,20 @@ Every run is at ``CHILDREN`` = 32 with 8 threads, timed at SS with the flow SDC 
      - 0
      - 8,627 (54.4% after routing)
      - ``p17_eco1_routed.rst``
+   * - p17i
+     - ECO 1 at 1507803 on attempt g's filled database: the stage's hold buffers on missing paths to BUFx4, registers and logic of the missing paths to SLVT (trim, final report and stream-out run by hand with the recipe's commands)
+     - ECO 1 complete; sign-off FAIL (slack, goals, record)
+     - -0.24
+     - -0.24
+     - +6.8
+     - none
+     - 0
+     - 8,627 (54.4% after routing)
+     - ``p17_eco1_routed.rst``
 
 From p5 on, WNS, TNS and hold are sign-off's figures on the routed database, with parasitics extracted from the layout. Hold and DRC are not measured before the clock tree and routing. Detailed routing of p4 was stopped in its fifth pass with 5,492 violations, all of them at the SRAM pin edges, which run p5 cured by putting the pins on the routing tracks.
 
-The trials t1 to t4 of release 1.2 ran the tree stage and global route from run p11's database, and their figures are in ``p12_release_1_2.rst``. Trial t6 ran the first version of the clock trim through the ECO stage on a copy of run p12's database and was stopped in its detailed route (``p13_release_1_3.rst``). The trials e1 to e5 ran ECO 1 on run p13's final database and reached no routed database, so their columns are empty. The change in each is in ``e1_eco1_trials.rst``. Run p14 and trial e6 are in ``e6_eco1_reset_mend.rst``. Run p15 is in ``p15_eco_stage_pass_by_pass.rst``, run p16 with ECO 1's first attempt on its database in ``p16_release_1_3_rebuilt.rst``, and the attempts a to h of run p17, ECO 1 on the same database, in ``p17_eco1_routed.rst``. The figures of p17c are those of the flow's final report at its own extraction, not sign-off's.
+The trials t1 to t4 of release 1.2 ran the tree stage and global route from run p11's database, and their figures are in ``p12_release_1_2.rst``. Trial t6 ran the first version of the clock trim through the ECO stage on a copy of run p12's database and was stopped in its detailed route (``p13_release_1_3.rst``). The trials e1 to e5 ran ECO 1 on run p13's final database and reached no routed database, so their columns are empty. The change in each is in ``e1_eco1_trials.rst``. Run p14 and trial e6 are in ``e6_eco1_reset_mend.rst``. Run p15 is in ``p15_eco_stage_pass_by_pass.rst``, run p16 with ECO 1's first attempt on its database in ``p16_release_1_3_rebuilt.rst``, and the attempts a to i of run p17, ECO 1 on the same database, in ``p17_eco1_routed.rst``. The figures of p17c are those of the flow's final report at its own extraction, not sign-off's.
 
 ``signoff.csv`` holds sign-off's main figures of run p13 (release 1.3), written by ``make signoff SIGNOFF_FLAGS=--record``. Sign-off's record check compares later runs with it.
 

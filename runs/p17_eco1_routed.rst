@@ -1,7 +1,7 @@
 Run p17: ECO 1 routed on run p16's database
 ===========================================
 
-Run p17 is ``make eco1`` on run p16's ECO database, which the build folder kept from the last session, on 2026-12-27 from 20:51 UTC. It took eight attempts, a to h, each at the commit named below, until 01:40 UTC on 2026-12-28. The base and its ECO stage were not run again: their stamps matched the committed stage inputs.
+Run p17 is ``make eco1`` on run p16's ECO database, which the build folder kept from the last session, on 2026-12-27 from 20:51 UTC. It took eight attempts, a to h, each at the commit named below, until 01:40 UTC on 2026-12-28, and a ninth, i, from 02:50 to 04:25 UTC on the same day, on attempt g's routed database. The base and its ECO stage were not run again: their stamps matched the committed stage inputs.
 
 Attempt a: the freed nets and the fill (9812984)
 ------------------------------------------------
@@ -183,6 +183,35 @@ with hold +5.7 ps at FF and 86.93 mW, and every other check passing as in attemp
 
 Attempt h's database is the best layout of release 1.4. ``make handoff`` then wrote its views (GDS, LEF, netlist, the late and early Liberty views and SPEF at both corners, the SDC and the timing reports), each corner in a session of its own. Those sessions read -39.55 ps of setup at SS and +5.68 ps of hold at FF, sign-off's figures, where the stage with both corners loaded had read +8.90 ps of hold. ``make handoff-compare`` gave ``HANDOFF COMPARE PASS`` (the latest and earliest clock-to-output of the 605 timed outputs within 0.12 ps of the block).
 
+Attempt i: hold buffers to plain buffers and registers to SLVT on the routed ECO 1
+-----------------------------------------------------------------------------------
+
+Attempt h's six failing endpoints each had a hold buffer of the stage's own repair (``hold16721`` to ``hold16727``, HB4xp67, 105 ps at SS) on its ``axi_rdata`` input, and sign-off read 90 to 107 ps of hold at FF there. The stage's hold repair had timed the new nets without wires, because ``read_spef`` drops the estimates of the nets that it does not name. The last path, ``u_regs.access_word[3]`` to ``response_data[15]`` (-16.0 ps), had every logic cell at SLVT already. A session on attempt h's sign-off database with its extraction swapped the ``access_word`` and ``response_data`` registers to SLVT, which took that path to +1.5 ps.
+
+Sessions on the sign-off databases of run p16 and attempt h compared the path. In run p16, ``response_data[15]`` took the read multiplexer's output (``_51839_``) through four gates (+99.3 ps). The patched cone reads it one gate further, at the output of ``u_tracker.u_start_back/_190_`` (an XOR2 of the tracker's start sequence), and then passes a tap, an inverter and three gates (169 ps). The start's part of the path was slower after ECO 1's route than in run p16: the select net ``net7330`` gained a tap, lost its wires with it, and took 27.0 ps from ``place7331`` to ``place7328`` where run p16 had 8.7 ps (28.4 fF against 20.9 fF), and two other select nets took 8 and 9 ps more. On attempt g's placed database the placement estimate read +14.3 ps at ``response_data[15]``, where attempt g's route read -96.3 ps.
+
+Two trials that took the buffers out and routed their nets again failed, both from attempt g's filled database (backed up before attempt h):
+
+- i1: in the session that had extracted the layout, with the fill in place, the route's first pass found 1,221,297 markers at wire ends by 70% of the block (the stage's own first pass leaves 11,000), and was stopped.
+- i2: in a fresh session, with the fill lifted, the first pass left 543 markers after 17 minutes, and the second stopped with ``[ERROR DRT-1231] Pin u_column_0.sum\[36\]$_DFF_P_/SE does not have access point``, a pin of an untouched net.
+
+So the buffers stay, and the trim session (``flow/eco1_trim.tcl``) swaps each buffer of the stage's repair whose output misses 15 ps of setup to the plain buffer of its width (BUFx4, whose pins take the same vias), where its output keeps 20 ps of hold. It then swaps the scan registers at either end of each path under 15 ps to SLVT, where their own paths keep 10 ps of hold after the swap, and lets the resizer swap the logic cells as in attempt h. A first version read the paths' ends while it swapped and stopped with signal 6 in ``sta::Path::prevArc``; the ends are now read before any swap. ``flow/eco1_pin_cover.py`` checks on the written database that a wire or via of each swapped cell's net meets each of its connected pins on the pin's own layers: it passed on all 681 pins of the 154 swapped cells, and failed on a copy in which one BUFx4 was moved one site (``hold16727/A (BUFx4_ASAP7_75t_L): no shape of eco1_net517 on the pin's layers meets it``). The trim, the apply step, the final report and the stream-out ran by hand with the recipe's commands on attempt g's filled database. The trim read::
+
+    eco1_trim: routed              clk -96.32   clk_axi -87.18   worst slack min 6.23
+    eco1_trim: 6 hold buffers to plain buffers
+    eco1_trim: 99 registers to SLVT
+    eco1_trim: 154 cells swapped (37356 logic cells free), worst hold 6.23 ps before and 6.23 ps after
+    eco1_trim: after the swaps     clk -0.24    clk_axi 22.62
+
+Sign-off (``signoff run signoff/rdu_eco1.toml``, on its own) gave::
+
+    fail setup/func/SS: -0.000242 ns (at least 0), u_regs.access_word[3]$_DFFE_PP_/QN to u_regs.response_data[15]$_DFFE_PP_/D; 1 of 24354 endpoints miss, by 0.000242 ns in all
+    fail nets_rerouted: 7042 (at most 3000)
+    fail setup_slack_func_SS_ns: -0.000242 (at least 0.015)
+    SIGNOFF FAIL rdu_eco1 (not signed off): 27 passed; failed: slack, goals, record; not applicable: antenna, rebuilt, levels, faults
+
+with hold +6.76 ps at FF in both modes and 86.94 mW, and LVS, DRC, the frozen check, equivalence, gate-level simulation, the bench, coverage and mutants passing. ``make eco1-checks`` gave ``SCAN SHIFT PASS`` (the SLVT registers included), ``XCHECK PASS`` and an SLVT share of 2.60%, and the floorplan check failed on utilization (54.4%) as before. ``make handoff`` wrote the views of attempt i, whose one-corner sessions read -0.24 ps of setup at SS and +6.76 ps of hold at FF, and ``make handoff-compare`` gave ``HANDOFF COMPARE PASS``. Every cell of the one path that misses is at SLVT and at the size that its footprint allows, so the last 0.24 ps, and the 15 ps of the goal, need a change of size or of wire, which a route pass on this database does not give without the failures of trials i1 and i2.
+
 .. list-table::
    :header-rows: 1
 
@@ -191,22 +220,26 @@ Attempt h's database is the best layout of release 1.4. ``make handoff`` then wr
      - p17e
      - p17g
      - p17h
+     - p17i
      - target
    * - setup at SS (sign-off)
      - +22.1 ps
      - -75.7 ps (516 endpoints)
      - -96.3 ps (46 endpoints)
      - -39.6 ps (6 endpoints)
+     - -0.24 ps (1 endpoint)
      - at least +15 ps
    * - hold at FF (sign-off)
      - +9.1 ps
      - +4.5 ps
      - +5.7 ps
      - +5.7 ps
+     - +6.8 ps
      - at least +5 ps
    * - rerouted nets
      - none
      - 7,054
+     - 7,042
      - 7,042
      - 7,042
      - at most 3,000
@@ -215,16 +248,19 @@ Attempt h's database is the best layout of release 1.4. ``make handoff`` then wr
      - 3,995
      - 3,995
      - 3,995
+     - 3,995 (6 of them now BUFx4)
      - at most 4,000
    * - power at TT
      - 86.88 mW
      - 86.93 mW
      - 86.93 mW
      - 86.93 mW
+     - 86.94 mW
      - at most 87.5 mW
    * - utilization after routing
      - 54.2%
      - not run
+     - 54.4%
      - 54.4%
      - 54.4%
      - at most 54%
@@ -232,9 +268,9 @@ Attempt h's database is the best layout of release 1.4. ``make handoff`` then wr
 What was not run
 ----------------
 
-- No ``make signoff`` ran, so the base was not signed off again in this run, and ``runs/signoff.csv`` has no row for ``rdu_eco1``.
+- No ``make signoff`` ran in attempts a to i, so the base was not signed off again in this run, and ``runs/signoff.csv`` has no row for ``rdu_eco1``.
 - Sign-off ran on attempt e's database only as a copy in a clone, as described above. Attempts a, b, d and f reached no final database.
 - The figures of attempt c are those of the flow's final report. Its database was deleted when the next attempt started.
-- The stage's setup repair works on the placement estimate, which fell 90 to 110 ps short of the routed layout on the patch's read path in attempts e and g. The threshold swaps of attempt h are the only repair on ECO 1's routed database, and they change no cell's size.
+- The stage's setup repair works on the placement estimate, which fell 90 to 110 ps short of the routed layout on the patch's read path in attempts e and g. The swaps of attempts h and i are the only repair on ECO 1's routed database, and they change no cell's footprint or wire. Attempt i's trials of a route on the routed database (i1, i2) did not finish.
 - The 30-minute target for the stage was missed in every attempt (2,864 s and 3,418 s from the patch to the stream-out). Each of the first two route passes visits the whole block and takes about 17 minutes at 8 threads.
 - At most 3,000 rerouted nets was missed (7,054 and 7,042). The stage took the wires off about 2,140 nets, and its marker passes rerouted the rest.
