@@ -61,7 +61,7 @@ The tools are those of the machine: OpenROAD-flow-scripts at `$FLOW_HOME`, Yosys
 | `make place`, `make cts`, `make route`, `make final`, `make gds` | the flow into `build/rdu`, each stage rerun when the content of its inputs changes |
 | `make eco` | the ECO stage on the routed database (`build/rdu/results/asap7/rdu/eco`): the clock trim, then repair only where the extracted slack misses 15 ps of setup or 5 ps of hold, then the final report and the stream-out again |
 | `make eco1-source`, `make eco1-synth` | the frozen `rtl/`, `model/` and `tb/` copied to `build/eco1/source` with the patches of `eco/` applied, and the patched RTL synthesized with the base's settings |
-| `make eco1` | ECO 1 on the base's final database (`build/rdu/results/asap7/rdu/eco1`): the patch found by `scripts/eco_cones.py`, placed, stitched, repaired for setup and hold, routed and filled by `flow/eco1.tcl`, then the final report and the stream-out |
+| `make eco1` | ECO 1 on the base's final database (`build/rdu/results/asap7/rdu/eco1`): the patch found by `scripts/eco_cones.py`, placed, stitched, repaired for setup and hold, routed and filled by `flow/eco1.tcl`, then the swaps of the missing paths' cells on the routed database (`flow/eco1_trim.tcl`, `flow/eco1_trim_apply.tcl`), the final report and the stream-out |
 | `make handoff` | from ECO 1's database: GDS, LEF, a late and an early Liberty view and SPEF at both corners, netlist, SDC and timing reports into `build/handoff` |
 | `make signoff` | the whole flow with the ECO stage, `signoff run signoff/rdu.toml` beside ECO 1, the hand-off views, `signoff run signoff/rdu_eco1.toml`, and the project's own checks on both (scan shift simulation, four-state simulation, SLVT share, floorplan and scan targets) |
 | `make handoff-compare` | the hand-off views against each other and against the database's own timing |
