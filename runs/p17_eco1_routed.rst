@@ -195,6 +195,8 @@ Two trials that took the buffers out and routed their nets again failed, both fr
 - i1: in the session that had extracted the layout, with the fill in place, the route's first pass found 1,221,297 markers at wire ends by 70% of the block (the stage's own first pass leaves 11,000), and was stopped.
 - i2: in a fresh session, with the fill lifted, the first pass left 543 markers after 17 minutes, and the second stopped with ``[ERROR DRT-1231] Pin u_column_0.sum\[36\]$_DFF_P_/SE does not have access point``, a pin of an untouched net.
 
+A third trial (i3) tested the cause in the stage itself, on a copy of ``flow/eco1.tcl`` that stopped before the route: each new net took its wire capacitance from the placement estimate (``set_load`` on the net, from ``report_net``) before the hold repair, which then reads the base's extraction. The repair added 4 hold buffers instead of 8, two of them still on ``axi_rdata`` inputs (bits 21 and 3), and read -1.3 ps at ``axi_rdata[15]`` against its 10 ps margin (+8.7 ps of hold), where attempt i's trim read 67.5 ps on the routed layout with a BUFx4 in that path. The stage was not changed, because the trial leaves a gap that it does not explain.
+
 So the buffers stay, and the trim session (``flow/eco1_trim.tcl``) swaps each buffer of the stage's repair whose output misses 15 ps of setup to the plain buffer of its width (BUFx4, whose pins take the same vias), where its output keeps 20 ps of hold. It then swaps the scan registers at either end of each path under 15 ps to SLVT, where their own paths keep 10 ps of hold after the swap, and lets the resizer swap the logic cells as in attempt h. A first version read the paths' ends while it swapped and stopped with signal 6 in ``sta::Path::prevArc``; the ends are now read before any swap. ``flow/eco1_pin_cover.py`` checks on the written database that a wire or via of each swapped cell's net meets each of its connected pins on the pin's own layers: it passed on all 681 pins of the 154 swapped cells, and failed on a copy in which one BUFx4 was moved one site (``hold16727/A (BUFx4_ASAP7_75t_L): no shape of eco1_net517 on the pin's layers meets it``). The trim, the apply step, the final report and the stream-out ran by hand with the recipe's commands on attempt g's filled database. The trim read::
 
     eco1_trim: routed              clk -96.32   clk_axi -87.18   worst slack min 6.23
