@@ -6,11 +6,11 @@ Martos-RDU is the in-network reduction unit of one 400G port of a 25.6 Tb/s swit
 
 The picture is the layout of run p16 (grey SRAMs, blue flops, green logic, orange buffers, magenta clock gates, red taps, dark grey fillers), drawn by `make picture` from the ECO stage's database.
 
-**Main's base flow (commit f2fcb35, and later commits change only ECO 1's stage, documents and records) passes sign-off but is not signed off.** Run p16 built it from an empty build folder on 2026-12-27 (`runs/p16_release_1_3_rebuilt.rst`): `make eco` from 14:41 to 18:10 UTC, then sign-off and the project's checks one by one on the ECO stage's database, not as one `make signoff`. It gives `SIGNOFF PASS rdu: 30 passed; not applicable: frozen, antenna, rebuilt, levels`, and the scan shift simulation, the four-state simulation and the SLVT share pass, but the floorplan check fails on utilization (54.2% after routing against at most 54%). Its base is release 1.3's, and its ECO stage now counts the ingress hold paths and routes pass by pass, which ended with no violation after five passes in 36 minutes. Setup at SS is +22.1 ps and hold at FF +9.1 ps, with 3,995 hold buffers. The figures below are run p16's.
+**Main's base flow (commit f2fcb35, and later commits change only ECO 1's stage, documents and records) passes sign-off but is not signed off.** Run p16 built it from an empty build folder on 2026-12-27 (`runs/p16_release_1_3_rebuilt.rst`): `make eco` from 14:41 to 18:10 UTC, then sign-off and the project's checks one by one on the ECO stage's database. Run p18's `make signoff` rebuilt the same database byte for byte on 2026-12-28 and gave the same verdicts. It gives `SIGNOFF PASS rdu: 30 passed; not applicable: frozen, antenna, rebuilt, levels`, and the scan shift simulation, the four-state simulation and the SLVT share pass, but the floorplan check fails on utilization (54.2% after routing against at most 54%). Its base is release 1.3's, and its ECO stage now counts the ingress hold paths and routes pass by pass, which ended with no violation after five passes in 36 minutes. Setup at SS is +22.1 ps and hold at FF +9.1 ps, with 3,995 hold buffers. The figures below are run p16's.
 
 **Release 1.3 passes sign-off but is not signed off.** It is commit 81f95c1, built as run p13: one uninterrupted `make signoff SIGNOFF_FLAGS=--record` in a fresh clone with an empty build folder and the lock folder beside it, from 10:52:10 to 14:57:47 UTC on 2026-12-26. It gives `SIGNOFF PASS rdu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record`, with the lock check passing, and the scan shift simulation, the four-state simulation and the SLVT share pass, but the project's floorplan check fails on utilization (54.1% after routing against at most 54%), so `make signoff` ended with status 2 (`runs/p13_release_1_3.rst`). Release 1.3 is release 1.2 with a clock trim in the ECO stage, which swaps 79 of the late clock groups' own cells to SLVT on the routed tree. Against release 1.2 the balanced registers spread 29.2 ps at SS and 23.6 ps at FF instead of 41.4 and 29.2 ps, setup slack at SS is +19.8 ps instead of +16.2 ps and hold at FF +5.7 ps instead of +6.6 ps, with 3,933 hold buffers and 86.9 mW.
 
-**Release 1.4 (ECO 1: interface revision 2 and the reset mend) is laid out but fails sign-off.** Revision 2 counts late duplicates in a new counter 9, and its reset synchronizers sample both edges of their pins, so that a reset reaches the other clock domain and the ports only from a register (`doc/interface.rst`, section Revision 2). The frozen RTL, model and testbench stay as they are, and the changes are patches in `eco/`. The patched RTL passes the testbench, coverage (100% of lines, 99.57% of branches) and mutants (30 of 30, 19 of 20 in control logic), and the bench fails without the reset mend. Run p17 (`runs/p17_eco1_routed.rst`) laid ECO 1 out on run p16's database. Its best layout is attempt i, commit 1507803: attempt g's route (commit 2446d51), which ended with no violation, and on the routed database six hold buffers of the stage's own repair swapped to plain buffers of their width, and 99 registers and the logic of the missing paths swapped to SLVT. `signoff run signoff/rdu_eco1.toml` on it gave `SIGNOFF FAIL rdu_eco1 (not signed off): 27 passed; failed: slack, goals, record`. Equivalence with the patched RTL, the frozen check, LVS, DRC, crossings, gate-level simulation and the bench pass, and so do the scan shift simulation, the four-state simulation and the SLVT share (2.60%). Setup at SS misses by 0.24 ps at one endpoint, `u_regs.response_data[15]` (target at least +15 ps), the stage rerouted 7,042 nets against at most 3,000, it took 57 minutes against 30 (attempt g, without the swaps), and utilization after routing is 54.4% against 54%. Hold at FF is +6.8 ps, with 3,995 hold buffers, and power 86.94 mW. So no signed-off layout holds the reset mend.
+**Release 1.4 (ECO 1: interface revision 2 and the reset mend) is laid out but fails sign-off.** Revision 2 counts late duplicates in a new counter 9, and its reset synchronizers sample both edges of their pins, so that a reset reaches the other clock domain and the ports only from a register (`doc/interface.rst`, section Revision 2). The frozen RTL, model and testbench stay as they are, and the changes are patches in `eco/`. The patched RTL passes the testbench, coverage (100% of lines, 99.57% of branches) and mutants (30 of 30, 19 of 20 in control logic), and the bench fails without the reset mend. Run p17 (`runs/p17_eco1_routed.rst`) laid ECO 1 out on run p16's database. Its best layout is attempt i, commit 1507803: attempt g's route (commit 2446d51), which ended with no violation, and on the routed database six hold buffers of the stage's own repair swapped to plain buffers of their width, and 99 registers and the logic of the missing paths swapped to SLVT. `signoff run signoff/rdu_eco1.toml` on it gave `SIGNOFF FAIL rdu_eco1 (not signed off): 27 passed; failed: slack, goals, record`. Equivalence with the patched RTL, the frozen check, LVS, DRC, crossings, gate-level simulation and the bench pass, and so do the scan shift simulation, the four-state simulation and the SLVT share (2.60%). Setup at SS misses by 0.24 ps at one endpoint, `u_regs.response_data[15]` (target at least +15 ps), the stage rerouted 7,042 nets against at most 3,000, it took 57 minutes against 30 (attempt g, without the swaps), and utilization after routing is 54.4% against 54%. Hold at FF is +6.8 ps, with 3,995 hold buffers, and power 86.94 mW. Run p18 (`runs/p18_release_run.rst`) then ran `make signoff SIGNOFF_FLAGS=--record` on commit 8d4b9bb in a fresh clone with an empty build folder, on 2026-12-28: it rebuilt run p16's base and ECO stage and attempt i's ECO 1 byte for byte (netlists and DEF), gave `SIGNOFF PASS rdu: 29 passed` and `SIGNOFF FAIL rdu_eco1 (not signed off): 27 passed; failed: slack, goals`, and wrote both levels' figures to `runs/signoff.csv`. So no signed-off layout holds the reset mend.
 
 **Release 1.2** is commit b2549d1 (run p12, `runs/p12_release_1_2.rst`), which passes sign-off and is not signed off for the same utilization: setup +16.2 ps at SS, hold +6.6 ps at FF, 3,932 hold buffers, 54.1% utilization after routing, 86.8 mW, and the balanced registers 41.4 and 29.2 ps apart.
 
@@ -109,8 +109,8 @@ Done for release 1.4, laid out in run p17 and not signed off:
 Open:
 - Release 1.4 is not signed off (run p17, attempt i): setup at SS misses by 0.24 ps at `u_regs.access_word[3]` to `u_regs.response_data[15]`, against at least 0 for sign-off's slack check and +15 ps for the goal. Every cell of that path is at SLVT, with no faster cell of the same footprint, so the rest needs a change of size or of wire. A route on the routed database, which removing the stage's hold buffers needed, stopped on a pin without an access point in its second pass (DRT-1231, trial i2). The stage repairs setup on the placement estimate, which fell about 110 ps short of the routed layout on the patched read path (attempt g, -96.3 ps at `response_data`), mostly on the start's nets of that path (the select net `net7330`, rerouted after it gained a tap, now takes 18 ps more to its next buffer than in run p16), and the patched cone reads the tracker's `u_start_back` XOR, one gate beyond the read multiplexer that the start's path used. It stands in `signoff/pending` as `eco1_stage`.
 - ECO 1 rerouted 7,042 nets against the job's 3,000. The stage takes the wires off about 2,140 nets, and its first route pass leaves about 11,000 markers among kept and new wires, whose nets the later passes rip up.
-- ECO 1's stage took 57 minutes from the patch to the stream-out against the job's 30 (attempt g; the SLVT swaps add about six minutes). Each of the route's first two passes visits the whole block and takes about 17 minutes at 8 threads.
-- `runs/signoff.csv` has no row for `rdu_eco1`, which only a release run (`make signoff SIGNOFF_FLAGS=--record`) writes, so sign-off's `record` check fails for the ECO. No `make signoff` ran on this flow. The hand-off views of attempt i were written by `make handoff`, and its one-corner timing sessions read sign-off's -0.24 ps of setup at SS and +6.76 ps of hold at FF. `make handoff-compare` gives HANDOFF COMPARE PASS.
+- ECO 1's stage took 60 minutes from the patch to the stream-out against the job's 30 (run p18, the trim included, with the base's sign-off running beside it; 57 minutes in attempt g without the trim). Each of the route's first two passes visits the whole block and takes about 17 minutes at 8 threads.
+- Run p18's `make signoff` ended with status 2, on ECO 1's sign-off and on the floorplan check of both levels. Its `--record` wrote `runs/signoff.csv`, which now has rows for `rdu_eco1`. The hand-off views of attempt i were written by `make handoff`, and its one-corner timing sessions read sign-off's -0.24 ps of setup at SS and +6.76 ps of hold at FF. `make handoff-compare` gives HANDOFF COMPARE PASS.
 - On the ingress paths the ECO stage reads more hold than sign-off on the same database (+6.38 against +5.2 ps at `in_data[196]` before its repair in run p15; in run p16 the stage's worst hold after its route, +9.57 ps, lay above sign-off's +9.1 ps at an ingress path), because the constraints take the ingress input delays' reference pin from the register nearest the mean arrival at every loaded corner: the stage loads both corners and picks one register, sign-off loads one corner at a time and picks one for each. In ECO 1 the 32 new flops moved the mean, and sign-off's reference register for the port inputs changed from `u_result.g_entry[7].value[23]` to `u_column_4.g_entry[7].value[38]`, so the stage read +8.90 ps where sign-off read +4.5 ps in attempt e and +5.7 ps in attempt g of run p17, at `scan_in[1]` and the ingress paths.
 - Counting the ingress paths, the ECO stage adds 74 hold buffers where run p13's added 12, and the block has 3,995 against the job's 4,000 (`make hold-buffers` on run p16's ECO database: 490 at the SRAM write pins, 1,595 behind the ingress ports, 337 on scan shift, 1,573 others). ECO 1's hold repair adds 8 and its patch removes 8 with the old cones, so ECO 1 also has 3,995 (run p17, attempt g), and its exchange of start hold buffers did not act. That repair times the new nets without wires, so it padded six `axi_rdata` inputs that need no padding; the trim makes those six plain buffers (BUFx4), and the repair itself is unchanged.
 - The bench of revision 2 does not watch the inputs of the other domain's registers, because sign-off's design check refuses a bench that reaches inside the design. Sign-off's crossing check passed on the synthesized netlist of the patched RTL (run p15's record): the reset pins reach only the synchronizers' first stages, and it leaves the paths between `clk` and `clk_axi`, among them those from each synchronized reset, to timing. On ECO 1's final database of run p17 (attempt g) sign-off's crossing check passed.
