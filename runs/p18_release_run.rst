@@ -67,7 +67,7 @@ The project's own checks, on the base and on ECO 1:
      - 7,042
      - at most 3,000
 
-``--record`` wrote the figures of both levels to ``runs/signoff.csv``, which now has rows for ``rdu_eco1``, so sign-off's record check compares later runs of the ECO with this one.
+``--record`` wrote the figures of both levels to ``runs/signoff.csv``, which now has rows for ``rdu_eco1``, so sign-off's record check compares later runs of the ECO with this one. With it committed (0bc345e), ``signoff run signoff/rdu_eco1.toml`` on attempt i's database in the build folder gave ``SIGNOFF FAIL rdu_eco1 (not signed off): 28 passed; failed: slack, goals``, the record check passing.
 
 What was not run
 ----------------

@@ -10,7 +10,7 @@ The picture is the layout of run p16 (grey SRAMs, blue flops, green logic, orang
 
 **Release 1.3 passes sign-off but is not signed off.** It is commit 81f95c1, built as run p13: one uninterrupted `make signoff SIGNOFF_FLAGS=--record` in a fresh clone with an empty build folder and the lock folder beside it, from 10:52:10 to 14:57:47 UTC on 2026-12-26. It gives `SIGNOFF PASS rdu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record`, with the lock check passing, and the scan shift simulation, the four-state simulation and the SLVT share pass, but the project's floorplan check fails on utilization (54.1% after routing against at most 54%), so `make signoff` ended with status 2 (`runs/p13_release_1_3.rst`). Release 1.3 is release 1.2 with a clock trim in the ECO stage, which swaps 79 of the late clock groups' own cells to SLVT on the routed tree. Against release 1.2 the balanced registers spread 29.2 ps at SS and 23.6 ps at FF instead of 41.4 and 29.2 ps, setup slack at SS is +19.8 ps instead of +16.2 ps and hold at FF +5.7 ps instead of +6.6 ps, with 3,933 hold buffers and 86.9 mW.
 
-**Release 1.4 (ECO 1: interface revision 2 and the reset mend) is laid out but fails sign-off.** Revision 2 counts late duplicates in a new counter 9, and its reset synchronizers sample both edges of their pins, so that a reset reaches the other clock domain and the ports only from a register (`doc/interface.rst`, section Revision 2). The frozen RTL, model and testbench stay as they are, and the changes are patches in `eco/`. The patched RTL passes the testbench, coverage (100% of lines, 99.57% of branches) and mutants (30 of 30, 19 of 20 in control logic), and the bench fails without the reset mend. Run p17 (`runs/p17_eco1_routed.rst`) laid ECO 1 out on run p16's database. Its best layout is attempt i, commit 1507803: attempt g's route (commit 2446d51), which ended with no violation, and on the routed database six hold buffers of the stage's own repair swapped to plain buffers of their width, and 99 registers and the logic of the missing paths swapped to SLVT. `signoff run signoff/rdu_eco1.toml` on it gave `SIGNOFF FAIL rdu_eco1 (not signed off): 27 passed; failed: slack, goals, record`. Equivalence with the patched RTL, the frozen check, LVS, DRC, crossings, gate-level simulation and the bench pass, and so do the scan shift simulation, the four-state simulation and the SLVT share (2.60%). Setup at SS misses by 0.24 ps at one endpoint, `u_regs.response_data[15]` (target at least +15 ps), the stage rerouted 7,042 nets against at most 3,000, it took 57 minutes against 30 (attempt g, without the swaps), and utilization after routing is 54.4% against 54%. Hold at FF is +6.8 ps, with 3,995 hold buffers, and power 86.94 mW. Run p18 (`runs/p18_release_run.rst`) then ran `make signoff SIGNOFF_FLAGS=--record` on commit 8d4b9bb in a fresh clone with an empty build folder, on 2026-12-28: it rebuilt run p16's base and ECO stage and attempt i's ECO 1 byte for byte (netlists and DEF), gave `SIGNOFF PASS rdu: 29 passed` and `SIGNOFF FAIL rdu_eco1 (not signed off): 27 passed; failed: slack, goals`, and wrote both levels' figures to `runs/signoff.csv`. So no signed-off layout holds the reset mend.
+**Release 1.4 (ECO 1: interface revision 2 and the reset mend) is laid out but fails sign-off.** Revision 2 counts late duplicates in a new counter 9, and its reset synchronizers sample both edges of their pins, so that a reset reaches the other clock domain and the ports only from a register (`doc/interface.rst`, section Revision 2). The frozen RTL, model and testbench stay as they are, and the changes are patches in `eco/`. The patched RTL passes the testbench, coverage (100% of lines, 99.57% of branches) and mutants (30 of 30, 19 of 20 in control logic), and the bench fails without the reset mend. Run p17 (`runs/p17_eco1_routed.rst`) laid ECO 1 out on run p16's database. Its best layout is attempt i, commit 1507803: attempt g's route (commit 2446d51), which ended with no violation, and on the routed database six hold buffers of the stage's own repair swapped to plain buffers of their width, and 99 registers and the logic of the missing paths swapped to SLVT. `signoff run signoff/rdu_eco1.toml` on it gave `SIGNOFF FAIL rdu_eco1 (not signed off): 27 passed; failed: slack, goals, record`. Equivalence with the patched RTL, the frozen check, LVS, DRC, crossings, gate-level simulation and the bench pass, and so do the scan shift simulation, the four-state simulation and the SLVT share (2.60%). Setup at SS misses by 0.24 ps at one endpoint, `u_regs.response_data[15]` (target at least +15 ps), the stage rerouted 7,042 nets against at most 3,000, it took 57 minutes against 30 (attempt g, without the swaps), and utilization after routing is 54.4% against 54%. Hold at FF is +6.8 ps, with 3,995 hold buffers, and power 86.94 mW. Run p18 (`runs/p18_release_run.rst`) then ran `make signoff SIGNOFF_FLAGS=--record` on commit 8d4b9bb in a fresh clone with an empty build folder, on 2026-12-28: it rebuilt run p16's base and ECO stage and attempt i's ECO 1 byte for byte (netlists and DEF), gave `SIGNOFF PASS rdu: 29 passed` and `SIGNOFF FAIL rdu_eco1 (not signed off): 27 passed; failed: slack, goals`, and wrote both levels' figures to `runs/signoff.csv`. With that file committed, `signoff run signoff/rdu_eco1.toml` on attempt i's database gives `SIGNOFF FAIL rdu_eco1 (not signed off): 28 passed; failed: slack, goals`, its record check passing (commit 0bc345e). So no signed-off layout holds the reset mend.
 
 **Release 1.2** is commit b2549d1 (run p12, `runs/p12_release_1_2.rst`), which passes sign-off and is not signed off for the same utilization: setup +16.2 ps at SS, hold +6.6 ps at FF, 3,932 hold buffers, 54.1% utilization after routing, 86.8 mW, and the balanced registers 41.4 and 29.2 ps apart.
 
