@@ -105,11 +105,16 @@ eco: gds
 		echo $(eco_key) > $(STAMPS)/eco; \
 	fi
 
-# views for chip integration from the eco's database, each timing session
+# views for chip integration from eco 1's database, each timing session
 # with one corner loaded
 HANDOFF = build/handoff
 HANDOFF_WORK = $(HANDOFF)/work
-HANDOFF_RUN = $(ORFS) FLOW_VARIANT=eco1 HANDOFF_DIR=$(abspath $(HANDOFF)) HANDOFF_WORK=$(abspath $(HANDOFF_WORK)) \
+HANDOFF_RUN = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(ROOT)/flow/config.mk \
+	WORK_HOME=$(abspath $(ECO1_BUILD)) FLOW_VARIANT=eco \
+	FLOW_HOME=$(FLOW_HOME) \
+	NUM_CORES=$(NUM_CORES) \
+	HANDOFF_DIR=$(abspath $(HANDOFF)) HANDOFF_WORK=$(abspath $(HANDOFF_WORK)) \
 	RUN_SCRIPT=$(ROOT)/flow/handoff.tcl run
 
 handoff: eco1
@@ -137,9 +142,9 @@ handoff: eco1
 		test -s $(HANDOFF)/$$report || { echo "handoff: $$report is missing"; exit 1; }; \
 	done
 
-# sign-off and the project's own checks all run, on the base and on the eco,
-# and any failure fails the target. The base's sign-off runs beside the eco
-# stage, which needs only the base's database.
+# sign-off and the project's own checks all run, on the base and on eco 1,
+# and any failure fails the target. The base's sign-off runs beside eco 1's
+# flow, which shares no file with it.
 SIGNOFF_OUT = build/signoff/rdu
 FINAL_ODB = $(ECO_RESULTS)/6_final.odb
 # --record writes runs/signoff.csv from this run, for a release run
@@ -157,6 +162,7 @@ signoff: eco
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	$(MAKE) --no-print-directory check-vt CHECK_ODB=$(FINAL_ODB) || status=1; \
 	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(FINAL_ODB) || status=1; \
+	$(MAKE) --no-print-directory hold-buffers REPORTS_ODB=$(FINAL_ODB) HOLD_LIMIT=4000 || status=1; \
 	test $$status -eq 0 -o -f $(ECO1_FINAL_ODB) || exit $$status; \
 	signoff run signoff/rdu_eco1.toml --out $(ECO1_SIGNOFF_OUT) $(SIGNOFF_FLAGS) > $(BUILD)/signoff_eco1.log 2>&1; \
 	tail -n 1 $(BUILD)/signoff_eco1.log; \
@@ -165,6 +171,6 @@ signoff: eco
 	exit $$status
 
 clean:
-	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects $(STAMPS)
+	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects $(STAMPS) $(ECO1_BUILD) $(ECO1)
 
 -include $(wildcard mk/*.mk)

@@ -1,7 +1,7 @@
 Martos-RDU design review
 ========================
 
-The plan was reviewed from the requirements and the plan alone, by working concrete cases through it step by step and recomputing its budgets. A second review of the plan added three cases, a review of the scan and clock plan of release 1.1 added the C cases, a review of the clock trim on the routed tree added the T cases, a review of the plan of ECO 1 (interface revision 2) added the E cases, and a review of the reset mend in revision 2 added the M cases. Each finding below has its failing case, its severity, the fix now in the Martos-RDU design plan and the Martos-RDU interface specification, and the testbench run or flow run that covers it. Testbench runs are named by their ``+test`` argument.
+The plan was reviewed from the requirements and the plan alone, by working concrete cases through it step by step and recomputing its budgets. A second review of the plan added three cases, a review of the scan and clock plan of release 1.1 added the C cases, a review of the clock trim on the routed tree added the T cases, a review of the plan of ECO 1 (interface revision 2) added the E cases, a review of the reset mend in revision 2 added the M cases, and a review of the layout of release 1.4 by the whole flow added the L cases. The E cases that concerned the change on release 1.3's routed database left the table with that method. Each finding below has its failing case, its severity, the fix now in the Martos-RDU design plan and the Martos-RDU interface specification, and the testbench run or flow run that covers it. Testbench runs are named by their ``+test`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -177,96 +177,11 @@ The plan was reviewed from the requirements and the plan alone, by working concr
      - minor
      - The trim reports the move (1.4 ps at SS and 0.4 ps at FF on run p12's database). The ECO reads the constraints again on the extracted, trimmed tree, so its repair counts the ports from the same mean as sign-off.
      - sign-off port budgets and ingress hold, run p13
-   * - E1
-     - The ECO repairs the new logic to the bare targets (15 ps of setup, 5 ps of hold) on estimated wires, while the repair margins derive falls of up to 22 ps of setup in the tracker and 16 ps of hold once routed.
-     - serious
-     - The ECO's hold repair aims at 10 ps. The setup repair was dropped after it made the patch worse in trial e4 (it estimates the held start nets from placement), and no second repair on the extracted layout was added, because any repair after the route costs another detailed route of the stage.
-     - sign-off setup and hold in the release 1.4 run (not yet built)
-   * - E2
-     - The register read path starts at +19.8 ps. A tap buffer on ``access_word`` and one more multiplexer level would take it far under 15 ps.
-     - serious
-     - A start net is not tapped where its critical paths all end at registers that the patch takes over (16 of 29 nets on run p13, all on the read path). The counter multiplexer is the new synthesis's own, and the repair sizes its cells.
-     - sign-off setup of the release 1.4 run (not yet built)
-   * - E3
-     - The first step into the new flops hangs on the output net of a start register, which the hold repair may not touch, and may come from an early group.
-     - serious
-     - The step goes through a new buffer, so it is a new net that hold repair may pad, and the chain is entered from the free register tree only, never from a port-register leaf or a ``clk_axi`` register. The chain's next stage is free for hold repair too.
-     - sign-off hold in shift mode and ``make scan-sim`` on the ECO netlist, in the release 1.4 run (not yet built)
-   * - E4
-     - Unnamed registers matched by the order of their numbers pair the wrong flops if the change adds one of them early in the numbering, and every proof still passes.
-     - serious
-     - The order match stops when the counts differ. A shifted pair would also fail sign-off's ``equiv`` and ``rtl`` checks, which compare the final netlist with the patched RTL's synthesis and with the patched RTL. On run p13 the seven unnamed registers keep their order (three groups of the same cells).
-     - sign-off ``equiv`` and ``rtl`` in the release 1.4 run (not yet built)
-   * - E5
-     - A new flop on a port-register leaf would capture 30 ps early and delay the port registers.
-     - serious
-     - The flops take leaves of the free register tree only (``clknet_leaf_*_clk_regs``), which holds no port register.
-     - ``make clock-latency`` and sign-off port budgets, in the release 1.4 run (not yet built)
-   * - E6
-     - A leaf that gains sinks grows later, and nothing measures it again.
-     - minor
-     - A leaf takes no more sinks than the fullest leaf of the tree (18). The balanced spread is measured again on the ECO's extraction.
-     - ``make clock-latency`` on the ECO database, in the release 1.4 run (not yet built)
-   * - E7
-     - 32 more loads on the start's scan enable net break the flow's fanout limit where no repair may act.
-     - serious
-     - The new flops' scan enable comes from a new BUFx4, so the start net gains one load.
-     - sign-off slew and load, in the release 1.4 run (not yet built)
-   * - E8
-     - Start nets that the patch changes lose or gain loads but may not be buffered by the repair.
-     - minor
-     - None. The resizer stops with an error when a move touches a held cell next to a free net (RSZ-3006 in the starts before trial e2), so start nets stay held and their slack is judged at sign-off.
-     - sign-off setup and hold, in the release 1.4 run (not yet built)
-   * - E9
-     - A tap buffer placed like any other new cell can land tens of microns from its driver.
-     - minor
-     - A tap is placed beside its driver and is legalized from there.
-     - sign-off setup, in the release 1.4 run (not yet built)
-   * - E10
-     - Among several equal start nets the patch may pick one behind a hold buffer or on a scan step.
-     - minor
-     - A stop takes the least loaded of the equal nets, counting the patch's own loads, and never one behind a hold buffer.
-     - sign-off setup, in the release 1.4 run (not yet built)
-   * - E11
-     - New cells under kept wires force the router to rip up start nets.
-     - minor
-     - None beforehand. The rerouted nets are counted by sign-off's ``nets_rerouted`` against 3,000.
-     - sign-off ``frozen`` figures, in the release 1.4 run (not yet built)
-   * - E12
-     - The ECO adds about 370 cells to a layout at the 54% utilization limit.
-     - minor
-     - Utilization after the ECO is reported beside the base's pending row, which stays open.
-     - ``make check-floorplan`` on the ECO database, in the release 1.4 run (not yet built)
-   * - E13
-     - One chain grows by 32 stages and may cross clocks.
-     - minor
-     - The chain is entered from a ``clk`` register of the free tree, so it keeps one clock. The lengths are in the floorplan check's chain report.
-     - ``make check-floorplan`` and ``make scan-sim``, in the release 1.4 run (not yet built)
    * - E14
      - Equivalence against a netlist does not check the patched RTL itself.
      - minor
      - Sign-off's ``rtl`` check compares the final netlist with the patched RTL.
-     - sign-off ``rtl``, in the release 1.4 run (not yet built)
-   * - E15
-     - The frozen table keeps the clock tree while leaf nets gain sinks, and removed fill is not excepted.
-     - minor
-     - The ECO stage writes the list of removed cells, removed fill and new flops, from which the ``except`` list is made.
-     - sign-off ``frozen``, in the release 1.4 run (not yet built)
-   * - E16
-     - The changed-endpoint counts did not add up.
-     - minor
-     - The plan gives the breakdown (37 by simulation, 64 by proof).
-     - none needed
-   * - E17
-     - Patterns held below 64 cannot reach byte addresses 0x064 to 0x07C.
-     - minor
-     - The buses hold word indices (word 25 is 0x064), so they are reached. The plan says so.
-     - none needed
-   * - E18
-     - Kept parasitics are stale next to new wires.
-     - minor
-     - None in the ECO. Sign-off extracts the whole layout.
-     - sign-off, in the release 1.4 run (not yet built)
+     - sign-off ``rtl`` of ``rdu_eco1``, run p19
    * - E19
      - The changed-register list holds only if a write to 0x064 stays refused.
      - minor
@@ -281,11 +196,11 @@ The plan was reviewed from the requirements and the plan alone, by working concr
      - Nothing clears the synchronizer stages without a clock, so a reset that begins at power-up with a clock still stopped never reaches its domain, and with the clocks running ``out_valid`` can stay high for two edges from a random start.
      - serious
      - Each clock must run while its reset pin is low, for the whole minimum length and at power-up too, and the ports carry no meaning until the third edge of a reset that begins at power-up. The interface specification (section Revision 2) and the integration notes say so. The logic behind the ports already resets synchronously, so it needed the clocks before.
-     - ``make xcheck`` on the patched RTL (four-state, stages unknown at power-up), in the release 1.4 run (not yet built)
+     - ``make xcheck`` on the patched RTL (four-state, stages unknown at power-up), run p19
    * - M2
      - The plan said the domain enters reset one edge later at worst, while the ports now close after the second or third edge instead of before the first, so transfers at the first two edges after the fall are lost.
      - minor
-     - The plan states the two edges, and the interface specification says that transfers before the entry edge are taken and then lost with the pipeline.
+     - The plan states the two or three edges, and the interface specification says that transfers before the entry edge are taken and then lost with the pipeline.
      - the reset runs of the revision 2 bench
    * - M3
      - The new minimum lengths of 10 and 6 cycles were not derived from what each reset must cover, and a reset generator built to release 1.3's 8 and 4 cycles would be too short.
@@ -296,9 +211,49 @@ The plan was reviewed from the requirements and the plan alone, by working concr
      - The pin reaches only the first stage only while ``test_mode`` is low. Through the bypass it still reaches every reset load of its domain.
      - minor
      - The plan says so, and the maximum delay and hold false path stay on every endpoint of each reset pin. The crossing check of the functional mode holds ``test_mode`` low by case analysis.
-     - sign-off ``crossings`` and ``slack`` of ``rdu_eco1``, in the release 1.4 run (not yet built)
+     - sign-off ``crossings`` and ``slack`` of ``rdu_eco1``, run p19
    * - M5
      - The replaced stages could be taken for moved cells, and the synchronized reset's net keeps its extraction while its driver changes.
      - minor
-     - The new stages take new names (``$_DFF_P_`` for ``$_DFF_PN0_``), so the old ones are listed as removed and the new ones as added in the ECO's list of changes, from which the ``except`` list is made. Their clock and output nets lose their wires and are routed again, and sign-off times the whole layout on a fresh extraction.
-     - sign-off ``frozen`` and ``slack`` of ``rdu_eco1``, in the release 1.4 run (not yet built)
+     - Release 1.4 is laid out again, so the stages are placed and routed with every other cell, and the frozen table keeps only the interface. Sign-off times the whole layout on a fresh extraction.
+     - sign-off ``frozen`` and ``slack`` of ``rdu_eco1``, run p19
+   * - L1
+     - Release 1.4 is not a script on release 1.3's database, as the requirements define an ECO. Only the frozen check opens that database, so nothing of its placement, tree or wires is kept.
+     - serious
+     - None in the method. The change on the routed database missed its setup target and the limit of 3,000 rerouted nets in run p17, so the plan lays the patched copy out again and says why. The frozen table keeps the ports, pins, pin order and outline, and the scripts of the change on the database stay in the tree.
+     - sign-off ``frozen`` of ``rdu_eco1``, run p19
+   * - L2
+     - The frozen table does not hold the timing interface. A new tree moves the mean clock arrival, from which the port budgets count, so a chip timed with release 1.3's views loses that difference on every boundary path.
+     - serious
+     - The plan states that release 1.4's insertion delays and timing views are its own, and the chip takes them from its hand-off views, which ``make handoff`` writes from release 1.4's layout.
+     - ``make handoff`` and ``make handoff-compare``, run p19
+   * - L3
+     - The 54% utilization limit is neither budgeted nor checked for release 1.4, which adds about 24 um2 of counter 9 and its read path to a base at the limit.
+     - serious
+     - ``make eco1-checks`` runs the floorplan check, with its 54% after routing, on release 1.4's database, and the plan says so. The base's own utilization already misses it and stays in the pending list.
+     - ``make check-floorplan`` on release 1.4's database, run p19
+   * - L4
+     - The other domain's registers are not checked at a reset that lands in a transfer: an AXI reset in the apply cycle of a tree enable, or a core reset in each cycle of a read, is judged only by timing, which proves arrival and not what the registers hold.
+     - serious
+     - None in this change. The bench of revision 2 stays as it is, and the crossing check leaves the paths between the related clocks to timing. The weakness is listed in the README.
+     - none
+   * - L5
+     - The plan said that transfers at the first two edges after the fall still take place. Where the first stage misses the first edge, the domain enters reset at the third, and transfers at three edges take place.
+     - minor
+     - The plan says two or three. The interface specification already lets the domain run until the edge at which it enters reset.
+     - none needed
+   * - L6
+     - A zero-delay bench at the minimum lengths sees every sampling edge, so it never reaches the derived worst case of one edge fewer.
+     - minor
+     - None, as for M3. The count of asserted edges covers that case, not a run.
+     - none
+   * - L7
+     - Sections Resets and Reset lengths describe release 1.3's asynchronous assertion and lengths without saying so.
+     - minor
+     - Both sections now say that they describe release 1.3 and refer to section Reset mend.
+     - none needed
+   * - L8
+     - The table of changed registers lists ``busy_write`` but no write-response register, although a write can wait on a read of word 25.
+     - minor
+     - The table lists the registers whose next state differs from the same register values. The plan now says that other registers, the write response among them, differ only later, through those.
+     - sign-off ``equiv`` and ``rtl`` of ``rdu_eco1``, run p19

@@ -126,7 +126,7 @@ The queue holds eight requests. Only a beat 0 can queue a re-send, and it does s
 Reset lengths
 ~~~~~~~~~~~~~
 
-A reset is asserted asynchronously at its synchronizer and takes effect at the next edge in every register with a reset value, including those behind clock gates, because the synchronized reset is ORed into each gate's enable. The AXI domain must also see a core reset, to clear its request, and it samples the core's synchronized reset once every two ``clk`` cycles. Eight ``clk`` cycles for ``rst_n`` cover one AXI edge with a cycle of margin on each side, the two synchronizer stages on release, and the last pipeline stage. Four ``clk_axi`` cycles for ``rst_axi_n`` cover the AXI synchronizer and the core's view of the AXI reset, which clears the core side of the request.
+A reset is asserted asynchronously at its synchronizer and takes effect at the next edge in every register with a reset value, including those behind clock gates, because the synchronized reset is ORed into each gate's enable. The AXI domain must also see a core reset, to clear its request, and it samples the core's synchronized reset once every two ``clk`` cycles. Eight ``clk`` cycles for ``rst_n`` cover one AXI edge with a cycle of margin on each side, the two synchronizer stages on release, and the last pipeline stage. Four ``clk_axi`` cycles for ``rst_axi_n`` cover the AXI synchronizer and the core's view of the AXI reset, which clears the core side of the request. These are release 1.3's lengths, and release 1.4's are in section Reset mend.
 
 Memories
 --------
@@ -211,7 +211,7 @@ Budgets count from the mean clock arrival at the registers and include the setup
 Resets
 ------
 
-Each reset has its own synchronizer, and every other register resets synchronously, because the ASAP7 scan flops have no asynchronous reset. Every ready and valid output is ANDed with its domain's synchronized reset, so no port accepts a transfer in the first cycle of a reset. In ``test_mode`` the synchronizers are bypassed, so the resets are controlled from the pins.
+Each reset has its own synchronizer, and every other register resets synchronously, because the ASAP7 scan flops have no asynchronous reset. Every ready and valid output is ANDed with its domain's synchronized reset, so no port accepts a transfer in the first cycle of a reset. In ``test_mode`` the synchronizers are bypassed, so the resets are controlled from the pins. Release 1.4 changes the synchronizers as section Reset mend describes.
 
 Test
 ----
@@ -261,7 +261,7 @@ The flow's repair works on estimated wires, and sign-off on the extracted layout
      - 8.9 ps (1,997 endpoints), 11.8 ps on the scan inputs
      - 14 ps
 
-The SRAM inputs' hold margin covers their worst fall over the whole class, because the write data of column 4 was the block's worst hold in run p11 (2.7 ps). Two classes keep a margin below the derived one, because the hold buffers that it costs would break the block's limits of 4,000 hold buffers and 54% utilization. The ingress paths rose by 4.9 ps on average once routed and their worst was 5.7 ps in run p11, at a margin of 6 ps, while 11 ps added about 400 hold buffers in a trial at global route (1,763 against 1,379 behind the ingress ports). The scan inputs share the margin of the data inputs of their flop, which a margin on the clock pin cannot tell apart, and 17 ps for every flop would have added hold buffers at about 2,700 endpoints of run p11. Endpoints of these classes that fall further are left to the ECO stage, which repairs the routed database wherever the extracted slack misses the targets (15 ps of setup, 5 ps of hold). The stage reads the trim session's extraction, which is of the same wires, and routes again only the nets whose pins its repair changed or moved, pass by pass as ECO 1's stage does (section ECO 1, Timing and routing). Should that stop or leave a violation, every signal net loses its wires and the flow's full detailed route runs in the same session. The router reads back markers of the routed database that it did not report at the end of the route stage, between the clock tree's root nets, which carry a non-default rule, and the supply rails, so its second pass also reroutes those root nets near the rails.
+The SRAM inputs' hold margin covers their worst fall over the whole class, because the write data of column 4 was the block's worst hold in run p11 (2.7 ps). Two classes keep a margin below the derived one, because the hold buffers that it costs would break the block's limits of 4,000 hold buffers and 54% utilization. The ingress paths rose by 4.9 ps on average once routed and their worst was 5.7 ps in run p11, at a margin of 6 ps, while 11 ps added about 400 hold buffers in a trial at global route (1,763 against 1,379 behind the ingress ports). The scan inputs share the margin of the data inputs of their flop, which a margin on the clock pin cannot tell apart, and 17 ps for every flop would have added hold buffers at about 2,700 endpoints of run p11. Endpoints of these classes that fall further are left to the ECO stage, which repairs the routed database wherever the extracted slack misses the targets (15 ps of setup, 5 ps of hold). The stage reads the trim session's extraction, which is of the same wires, and routes again only the nets whose pins its repair changed or moved. Started on a routed database, the detailed router's own schedule rips up every net in its first passes and works through the whole block, so the stage runs its passes one by one: one pass that routes only the nets without wires, then passes that rip up only the nets at a marker, until none is left, 40 passes have run or five passes in a row have not lowered the count. Should that stop or leave a violation, every signal net loses its wires and the flow's full detailed route runs in the same session. The router reads back markers of the routed database that it did not report at the end of the route stage, between the clock tree's root nets, which carry a non-default rule, and the supply rails, so its second pass also reroutes those root nets near the rails.
 
 Run p12, built with these margins, gave larger falls at the aim for setup in the tracker (22.2 ps) and the rest (15.1 ps) than run p11, which would derive margins of 38 and 31 ps, and 48 ps for the decode control. Its hold falls derive 21 ps for the SRAM inputs, 10 ps for the ingress paths, 16 ps for the rest and 20 ps for the scan inputs. The margins were left as above. Raising the setup margins adds repair area to a layout that already stands at the 54% utilization limit, and the ingress margin of 10 ps is the one that the hold-buffer count ruled out, while the ECO stage took run p12's routed database from +6.0 ps of setup and -1.8 ps of hold at its own extraction to +16.2 and +6.6 ps at sign-off, with 5 resized cells and 11 hold buffers.
 
@@ -287,23 +287,25 @@ The library's HB delay cells (HB1xp67 to HB4xp67) are not used. The platform's c
 ECO 1: late duplicates
 ----------------------
 
-Interface revision 2 splits the duplicate counter. Counter 4 keeps the duplicates of an open slot, and a new counter 9 at 0x064 counts the duplicates of a done slot, each of which queues a re-send. ``COUNTER_CLEAR`` widens to bits 9:0 and ``ID`` reads 0x52445502. The change is made on release 1.3's final database, which ``make`` still builds from the frozen RTL and scripts. The RTL, model and testbench changes are the patches ``eco/rtl.patch``, ``eco/reset.patch``, ``eco/model.patch`` and ``eco/tb.patch``, which ``make eco1-source`` applies in that order to a copy under ``build/eco1/source``. ``make eco1-synth`` synthesizes the patched RTL with the base's settings, and that netlist is the ECO's reference for equivalence.
+Interface revision 2 splits the duplicate counter. Counter 4 keeps the duplicates of an open slot, and a new counter 9 at 0x064 counts the duplicates of a done slot, each of which queues a re-send. ``COUNTER_CLEAR`` widens to bits 9:0 and ``ID`` reads 0x52445502. Release 1.3's RTL and scripts stay as they are, so that ``make`` still builds its database. The RTL, model, testbench and flow changes are the patches ``eco/rtl.patch``, ``eco/reset.patch``, ``eco/model.patch``, ``eco/tb.patch``, ``eco/xcheck.patch`` and ``eco/flow.patch``, which ``make eco1-source`` applies in that order to a copy of the source, flow and checks under ``build/eco1/source``. ``make eco1`` runs the base's stages and its ECO stage on that copy, in the build folder ``build/rdu_eco1``, so release 1.4 is laid out again with release 1.3's floorplan, pins, margins and closure steps. It is not changed on release 1.3's routed database, because that change missed the ECO's setup target and its limit of 3,000 rerouted nets (run p17).
 
 Reset mend
 ~~~~~~~~~~
 
 In release 1.3 each synchronizer clears both stages from its pin, so its output rises when the pin falls, anywhere in the clock cycle. Inside its own domain that is harmless, because the reset lasts several edges. Outside it is not. ``handshake_clear`` (``core_rst | axi_rst``) gates ``table_write`` and ``counter_clear`` in the ``clk`` domain, which an AXI reset does not clear, so an AXI reset that falls just before a ``clk`` edge can apply a tree enable to some of its registers and not to others. ``core_go``, ``answered``, ``aborted`` and ``STATUS`` bit 0 take ``core_rst`` into ``clk_axi`` registers, which a core reset does not clear, so a read can complete with OKAY and the previous read's data. The ready and valid ports fall between edges, inside the neighbours' setup window.
 
-``eco/reset.patch`` makes each synchronizer sample both edges of its pin, so the synchronized reset is a register of its own clock. Every path from it to the other domain and to the ports is then an ordinary timed path between the two related clocks, and the ports are still ANDed with it, so no port accepts a transfer while the logic behind it is in reset. In functional mode the pin now reaches only the first stage's data input. With ``test_mode`` high the bypass still takes it to every reset load of its domain, so the maximum delay of one period and the hold false path stay on all of the pin's endpoints. The synchronizer stages stay without scan, as in the base.
+``eco/reset.patch`` makes each synchronizer sample both edges of its pin, so the synchronized reset is a register of its own clock. Every path from it to the other domain and to the ports is then an ordinary timed path between the two related clocks, and the ports are still ANDed with it, so no port accepts a transfer while the logic behind it is in reset. In functional mode the pin now reaches only the first stage's data input. With ``test_mode`` high the bypass still takes it to every reset load of its domain, so the maximum delay of one period and the hold false path stay on all of the pin's endpoints.
 
-A domain now enters reset at the second or third edge after its pin falls, where release 1.3 closed its ports before the first edge, so transfers at the first two edges after the fall still take place and are then lost with the rest of the pipeline. It still leaves reset at the second or third edge after the pin rises. Because nothing clears the stages without a clock, each clock must run while its pin is low for the whole minimum length, also at power-up, and the ports carry no meaning until the third edge of a reset that begins at power-up. The number of edges at which the synchronized reset is seen asserted is therefore at least the pin's length less one cycle, where release 1.3 gave at least one cycle more than the pin's length. Revision 2 keeps release 1.3's counts with minimum lengths of 10 ``clk`` cycles for ``rst_n`` and 6 ``clk_axi`` cycles for ``rst_axi_n``.
+The stages are now plain flops (DFFHQNx1), which the scan swap would otherwise take. ``eco/flow.patch`` leaves them out of the swap and lets the chain stitching accept a synchronizer stage without a reset pin, so they stay without scan, as in the base, and each first stage feeds its second stage alone.
+
+A domain now enters reset at the second or third edge after its pin falls, where release 1.3 closed its ports before the first edge, so transfers at the first two or three edges after the fall still take place and are then lost with the rest of the pipeline. It still leaves reset at the second or third edge after the pin rises. Because nothing clears the stages without a clock, each clock must run while its pin is low for the whole minimum length, also at power-up, and the ports carry no meaning until the third edge of a reset that begins at power-up. The number of edges at which the synchronized reset is seen asserted is therefore at least the pin's length less one cycle, where release 1.3 gave at least one cycle more than the pin's length. Revision 2 keeps release 1.3's counts with minimum lengths of 10 ``clk`` cycles for ``rst_n`` and 6 ``clk_axi`` cycles for ``rst_axi_n``.
 
 The bench of revision 2 drops each reset between two edges of the other clock while that domain is busy (an enable write in its apply cycle, a counter clear and a read in the core) and checks that no ready or valid port changes before the next edge of its own clock. The registers of the other domain are left to sign-off's crossing check and to timing.
 
 Changed registers
 ~~~~~~~~~~~~~~~~~
 
-In ``rdu_tracker`` the late duplicate (``done & same``) leaves the duplicate term and feeds its own counter, which the re-send enqueue already decodes. In ``rdu_regs`` the core-register decode takes word 25, the clear covers bit 9 under the strobe of byte 1, and the ID constant changes. The registers whose next state changes, as ``scripts/eco_cones.py`` finds them on run p13's database, are listed below.
+In ``rdu_tracker`` the late duplicate (``done & same``) leaves the duplicate term and feeds its own counter, which the re-send enqueue already decodes. In ``rdu_regs`` the core-register decode takes word 25, the clear covers bit 9 under the strobe of byte 1, and the ID constant changes. The registers whose next state differs, from the same register values, are these. Other registers, such as the write response, can differ only later, through them.
 
 .. list-table::
    :header-rows: 1
@@ -327,39 +329,9 @@ In ``rdu_tracker`` the late duplicate (``done & same``) leaves the duplicate ter
      - 5
      - word 25 is a core register
 
-The four synchronizer stages (``u_reset_core.stage_1``, ``stage_2`` and the same in ``u_reset_axi``) change their cell, from DFFASRHQNx1 to DFFHQNx1, and are replaced in place. No other register of the start is removed, and no clock gate, SRAM input or output port changes.
-
-Finding the patch
-~~~~~~~~~~~~~~~~~
-
-No tool in the flow computes a functional patch, so ``scripts/eco_cones.py`` derives it from the routed netlist (``6_final.v`` of the base's ECO stage) and the new synthesis. Registers are matched by name, without the cell suffix that synthesis appends, and the few registers that synthesis left unnamed are matched by the order in which it numbered them. Both netlists are simulated on 8,192 patterns with equal values on every register, SRAM output and input port. A quarter of the patterns hold every bus at a value below 64, so that decodes of the word index (word 25 is 0x064) and of small counts are reached. Every endpoint (register and clock-gate data pin, SRAM input, output port) that simulation finds equal is then proved equal by a SAT sweep of a miter of both cones (Yosys with ABC's ``fraig``), and an endpoint that the sweep leaves open counts as changed. On run p13 simulation found 37 changed endpoints (``response_data``, ``axi_rdata`` bits 1:0 and counter 4 bits 2:0), and the proof another 64: counter 4 bits 31:3, whose change needs a late duplicate with a 16-bit tag match, and the 35 AXI registers whose change needs a read of word 25 while no write waits.
-
-The patch of a changed endpoint is the new netlist's fan-in cone, copied gate by gate back to the first net that already exists in the routed netlist with the same value, or with the inverted value through a new inverter. Each such stop is proved equal in the same way before it is used, and a refused stop lets the cone go one gate further. Among equal nets the stop takes the one with the fewest loads, counting those that the patch has already given it, and never one behind a hold buffer, so the patch's loads spread over the buffer tree that the flow built for the value. Taken on the first net of each value, the 55 new loads of ``u_regs.apply`` and its inverse slowed the tracker's clock-gate enables by 24 ps in trial e3. Gate and net names are new (``eco1_cell``, ``eco1_net``). A register whose cell gains or loses an asynchronous set or reset is replaced whole. The new cell takes the old one's clock and output nets and lies inside its footprint, three sites from its west edge, and its data input is patched like a changed endpoint. Cells of the old cones that no longer drive anything are removed, back to the registers. On run p13 the patch is 814 cells (710 logic cells and 104 inverters) and removes 503.
-
-Placement
-~~~~~~~~~
-
-Each new cell starts at the mean of the centres of the nets that it meets, each net's centre the mean of its other pins, repeated eight times so that cells that meet only new cells settle between their neighbours. Nets of more than 16 pins are left out unless a cell meets no other, because selects that span the block pulled the cones of ``response_data`` apart when every pin counted (run p17). The fill cells are lifted, every start cell is locked, and detailed placement legalizes the new cells alone into the gaps, each with one clear site on either side. A new cell that abutted a start cell took the last access point of that cell's scan enable pin in the first trial, and the detailed route stopped on it (DRT-1231). Old fill goes back afterwards wherever no new cell lies, and the stage fills the remaining gaps itself, each from its west end with the widest fill cell that fits, so no start cell moves. The flow's ``filler_placement`` is not used there, because it fills every free site as if no fill cell were placed (67,832 overlaps in trial e7). The start database has no gap, so every gap filled is one that the change left.
-
-A start net whose driver is within 150 ps of setup before the change (146 of the 567 that the patch reads on run p16's database) meets the patch through one BUFx2 placed beside its driver, so that the net carries one small pin more and none of the patch's wire. The patch's wire alone took 100 ps from an AO221x1 whose net had 122.8 ps of slack (run p17, attempt e), where only nets within 40 ps were tapped. A net whose paths within 150 ps all end at registers that the patch takes over is not tapped, because there the buffer would only lengthen the changed path (62 of the 146, on the register read path).
-
-Clock tree and scan
-~~~~~~~~~~~~~~~~~~~
-
-The 32 new flops go on the leaf nets of the free register tree (``clknet_leaf_*_clk_regs``), which holds no port register and no clock gate. Each takes the leaf of the nearest register on that tree whose leaf still has fewer sinks than the fullest leaf of the tree (18), so the leaves' load stays inside what the balance was built for, and no clock buffer is added. The flops are scan flops (SDFHx1) and join one chain after the nearest scanned register of that tree, in nearest-neighbour order. The step into the first new flop and the scan enable of all 32 each come through a buffer of their own, so that the step is a new net that hold repair may pad, and the start's scan enable net gains one load. The chain grows by 32 stages, an even number of inverting stages, so the polarity of the later stages is unchanged. No scan port is added, and the chain list for the scan shift simulation is written again with the new stages.
-
-Timing and routing
-~~~~~~~~~~~~~~~~~~
-
-Every start cell and start net is held (dont_touch) through the repairs, except the registers whose inputs the patch moved and the scan stage after the new flops. Setup is repaired first, with every net estimated from placement. Reading the base's extraction drops the estimates of every net that it does not name, so a session that read it timed the new nets without wires (+16.3 ps before the repair, where the routed patch had -245 ps in run p17). The new cells are resized to 15 ps of setup, to a faster threshold or a larger size, and then the start's combinational cells on the paths that still miss may go to SLVT, whose cells have the footprint and pins of the LVT ones, so no start cell moves and no wire changes. A swap that also changed a start cell's size is taken back to the old size. Registers, clock cells and hold buffers keep their cells. The repair does not buffer, because the resizer stops where a buffer would take a pin of a held net (ODB-0370, ODB-0372). Hold is repaired next, with every start net at its extraction, which misses only the pins that the patch added, because a placement estimate of those nets made the handshake reset's hold paths 17 ps worse than they are once routed. ``repair_timing -hold`` works to 10 ps of hold (the 5 ps target and the fall that the repair margins allow for) with 15 ps of setup kept, so it pads only new nets, whose wires it then does not see, which errs toward more padding. The block must not end with more hold buffers than it started with, so for each buffer that the repair adds the stage removes one of the start's, the one with the most hold slack left once its own delay is taken off, where at least 25 ps remain (the 5 ps target and 20 ps for the rerouted net) and setup slack through it is at least 50 ps. The ECO stage's repair leaves such buffers on ingress chains, for example 55 ps of hold at FF into ``u_column_3.data_c1[50]``. On run p16's ECO database the estimate after a removal agreed within 0.2 ps with the slack less the delay.
-
-Only nets whose pins changed or moved lose their wires, and the incremental global route and the detailed route route them again. Every pin of those nets must have an access point after placement, which is checked before the detailed route starts. The target is at most 3,000 rerouted nets and 30 minutes for the stage at 8 threads. Started on a routed database, the detailed router's own schedule rips up every net in its first passes and works through the whole block (18 minutes and 22 GB a pass in trials e1 to e5, which stopped on pins of untouched nets without access points, DRT-1231). The stage therefore runs the router's passes one by one: one pass that routes only the nets without wires, then passes that rip up only the nets at a marker, until none is left, 40 passes have run or five passes in a row have not lowered the count. Nets that the patch did not touch keep their wires unless a marker falls on them, or unless a wire ends on a pin's own M2 shape more than 0.4 um from every preferred access point of that pin. The pins of SDFHx1 (``D``, ``SI``, ``SE``) are M2 bars about 1 um long, and where a kept wire meets the bar at one end and the access point lies at the other, a router window whose edge falls between the two takes the pin in with no access point inside, and the route stops (DRT-1231 at ``u_tracker.counter[0][12]/SE`` in run p16). ``flow/eco1_free_nets.py`` lists those nets on the placed database. Ends within 0.4 um are kept, because at 0.2 um the list held 9,733 nets. Holding the untouched nets as fixed special wiring was tried too and left corner-spacing markers that the router did not see.
-
-After the fill, the routed layout is extracted and the cells of the paths that still miss 15 ps of setup are swapped in place, so that no cell moves and no wire changes. First, a hold buffer of the stage's own repair on such a path becomes the plain buffer of its width (HB4xp67 to BUFx4, about 25 ps at SS instead of 105), where its output keeps 20 ps of hold. The stage's hold repair sees the new nets without wires, so it pads some that need no padding: in run p17 six of its eight buffers sat on ``axi_rdata`` inputs that kept 90 to 107 ps of hold at FF in sign-off, and those inputs missed setup by up to 39.6 ps. Taking such a buffer out would reroute its nets, and a route pass on the routed database visits the whole block (17 minutes, and a pin without an access point stopped the second pass with DRT-1231). Next, the scan registers at either end of a missing path go to SLVT where every path into and out of them keeps 10 ps of hold, and then the logic cells, with clock cells, hold buffers and every net held. A swap keeps the cell's size, and every swap is taken back if the block's worst hold falls. The resizer's session takes the wires off the nets of the cells that it swaps, so it only writes the swaps as a list. A session on a fresh copy of the filled database makes them, checks that every net kept its wires, and ``flow/eco1_pin_cover.py`` checks that a shape of each swapped cell's nets still meets each of its connected pins, since BUFx4's pins are not HB4xp67's.
-
-The register read path was run p13's worst setup path (``u_regs.access_word[0]`` to ``u_regs.response_data[1]``, +19.8 ps at SS). Revision 2 adds one input to the counter read multiplexer, so the patched ``response_data`` cone is up to one level deeper in the counter branch. Its start nets are not tapped. The setup repair sizes the new cone's cells, which synthesis gives at strength one, and takes the start's cells ahead of it to SLVT where the path still misses.
+The four synchronizer stages (``u_reset_core.stage_1``, ``stage_2`` and the same in ``u_reset_axi``) change their cell from DFFASRHQNx1 to DFFHQNx1. No other register of release 1.3 is removed, and no port changes. The 32 flops of counter 9 are scan flops like the other counters' and are stitched into the chains with their leaves.
 
 Sign-off
 ~~~~~~~~
 
-``signoff/rdu_eco1.toml`` holds the same limits under the ECO's name and a ``[frozen]`` table against the base's final database that keeps the ports, pins, pin order, outline, placement and clock tree. Its ``except`` list names the removed cells and the new flops. Its goals hold no moved cell, at most 3,000 rerouted nets, the slack targets of release 1.3 in both modes (15 ps of setup at SS, 5 ps of hold at FF) and the workload power target of 87.5 mW at TT, and record the added, removed and resized cells. Equivalence is proved against the patched RTL's synthesis, and the RTL check compares the final netlist with the patched RTL itself.
+``signoff/rdu_eco1.toml`` holds the same limits under the ECO's name and a ``[frozen]`` table against the base's final database that keeps the ports, pins, pin order and outline, so the block's interface to the chip is release 1.3's. Placement, clock tree and wires are new, so the clock insertion delays and the timing views are release 1.4's own, and the chip takes them from its hand-off views and integration figures. Its goals are the slack targets of release 1.3 in both modes (15 ps of setup at SS, 5 ps of hold at FF) and the workload power target of 87.5 mW at TT. Equivalence is proved against the synthesis of the patched copy, and the RTL check compares the final netlist with the patched RTL itself. ``make eco1-checks`` runs the project's own checks on the layout: the scan shift simulation, the four-state simulation, the SLVT share, the floorplan check with its 54% after routing, and the count of hold buffers against 4,000.

@@ -49,7 +49,7 @@ handoff-compare:
 # figures must name the run they come from
 FIGURES_RUN ?=
 FIGURES_LATENCY ?=
-FIGURES_SCAN_CHAINS ?= $(ECO1_RESULTS)/scan_chains.txt
+FIGURES_SCAN_CHAINS ?= $(ECO1_BASE_RESULTS)/scan_chains.txt
 FIGURES_SIGNOFF ?= $(ECO1_SIGNOFF_OUT)
 FIGURES_CONSTRAINTS ?= $(HANDOFF)
 

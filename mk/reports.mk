@@ -25,8 +25,10 @@ clock-latency:
 		{ echo "clock-latency: failed, see $(REPORTS_WORK)/clock_latency.log"; exit 1; }
 	@grep -E ' (registers|registers-[a-z]*|balance-[a-z]*|srams|all) ' $(REPORTS_DIR)/clock_latency.txt
 
+HOLD_LIMIT ?=
+
 hold-buffers:
-	@HOLD_ODB=$(REPORTS_ODB) openroad -no_init -no_splash -threads 1 -exit scripts/hold_buffers.tcl < /dev/null | \
+	@set -o pipefail; HOLD_ODB=$(REPORTS_ODB) $(if $(HOLD_LIMIT),HOLD_LIMIT=$(HOLD_LIMIT)) openroad -no_init -no_splash -threads 1 -exit scripts/hold_buffers.tcl < /dev/null | \
 		sed -n '/^hold buffers/,$$p'
 
 correlate:

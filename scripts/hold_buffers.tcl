@@ -89,3 +89,12 @@ foreach group {"sram write pins" "ingress ports" "scan shift" other} {
   set count [expr {[dict exists $groups $group] ? [dict get $groups $group] : 0}]
   puts [format "  %-16s %6d" $group $count]
 }
+
+# the job's bound on hold buffers, where one is given
+if {[info exists ::env(HOLD_LIMIT)]} {
+  if {$total > $::env(HOLD_LIMIT)} {
+    puts "FAIL hold_buffers: $total hold buffers, against at most $::env(HOLD_LIMIT)"
+    exit 1
+  }
+  puts "PASS hold_buffers: $total hold buffers, against at most $::env(HOLD_LIMIT)"
+}

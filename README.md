@@ -43,7 +43,7 @@ The picture is the layout of run p16 (grey SRAMs, blue flops, green logic, orang
 | `sim/` | the project's simulation model of the SRAM, which corrupts a read of a word written in the same cycle |
 | `model/` | the transaction-level reference model and the Murphi models of the protocol (`make model`) |
 | `tb/` | the self-checking testbench (twelve runs) and the four-state bench (`make xcheck`) |
-| `eco/` | ECO 1 (interface revision 2 and the reset mend): the patches of the RTL, the reset synchronizer, the reference model, the testbench and the four-state bench, and the design description of the patched copy |
+| `eco/` | ECO 1 (interface revision 2 and the reset mend): the patches of the RTL, the reset synchronizer, the reference model, the testbench, the four-state bench and the scan swap, and the design description of the patched copy |
 | `constraints/` | `rdu_func.sdc` and `rdu_shift.sdc` for sign-off, `rdu_flow.sdc` for the flow |
 | `flow/` | OpenROAD-flow-scripts settings by stage and the hooks for floorplan, macros, pins, power grid, taps, scan swap and stitching, clock tree and its balancing, repair limits, hold passes, the ECO stage and the hand-off views |
 | `scripts/` | own checks and reports: floorplan and scan targets, SLVT share, scan shift simulation, layout picture, clock latency by group, hold buffers by group, estimate against extraction, hand-off comparison, integration figures |
@@ -60,10 +60,10 @@ The tools are those of the machine: OpenROAD-flow-scripts at `$FLOW_HOME`, Yosys
 | `bash .ci/run` | the test command of CI: `signoff run signoff/rdu.toml --only lock,design,bench,coverage,mutants`, `signoff run signoff/rdu_eco1.toml --only lock,design,bench` on the patched copy, the flow through placement, `signoff run --early` on the placed database, and `make check-floorplan check-vt` |
 | `make place`, `make cts`, `make route`, `make final`, `make gds` | the flow into `build/rdu`, each stage rerun when the content of its inputs changes |
 | `make eco` | the ECO stage on the routed database (`build/rdu/results/asap7/rdu/eco`): the clock trim, then repair only where the extracted slack misses 15 ps of setup or 5 ps of hold, then the final report and the stream-out again |
-| `make eco1-source`, `make eco1-synth` | the frozen `rtl/`, `model/` and `tb/` copied to `build/eco1/source` with the patches of `eco/` applied, and the patched RTL synthesized with the base's settings |
-| `make eco1` | ECO 1 on the base's final database (`build/rdu/results/asap7/rdu/eco1`): the patch found by `scripts/eco_cones.py`, placed, stitched, repaired for setup and hold, routed and filled by `flow/eco1.tcl`, then the swaps of the missing paths' cells on the routed database (`flow/eco1_trim.tcl`, `flow/eco1_trim_apply.tcl`), the final report and the stream-out |
+| `make eco1-source` | the frozen `rtl/`, `model/`, `tb/`, `flow/`, `constraints/`, `scripts/`, `sim/`, `mk/` and `Makefile` copied to `build/eco1/source` with the patches of `eco/` applied |
+| `make eco1` | ECO 1: the base's stages and ECO stage (`make eco`) run on the patched copy, into `build/rdu_eco1` |
 | `make handoff` | from ECO 1's database: GDS, LEF, a late and an early Liberty view and SPEF at both corners, netlist, SDC and timing reports into `build/handoff` |
-| `make signoff` | the whole flow with the ECO stage, `signoff run signoff/rdu.toml` beside ECO 1, the hand-off views, `signoff run signoff/rdu_eco1.toml`, and the project's own checks on both (scan shift simulation, four-state simulation, SLVT share, floorplan and scan targets) |
+| `make signoff` | the whole flow with the ECO stage, `signoff run signoff/rdu.toml` beside ECO 1's flow, the hand-off views, `signoff run signoff/rdu_eco1.toml`, and the project's own checks on both (scan shift simulation, four-state simulation, SLVT share, floorplan and scan targets, at most 4,000 hold buffers) |
 | `make handoff-compare` | the hand-off views against each other and against the database's own timing |
 | `make clock-latency`, `make hold-buffers`, `make correlate` | clock arrival by group, hold buffers by group, and global route against the extracted layout with the falls by margin class, on a run after sign-off |
 | `make bench`, `make xcheck` | the testbench runs in Verilator, the four-state simulation in Icarus |
