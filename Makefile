@@ -2,8 +2,10 @@ FLOW_HOME ?= /opt/orfs/flow
 BUILD ?= build/rdu
 RTL_DIR ?= rtl
 CHILDREN ?= 32
-# every stage runs at this thread count, so that runs repeat
+# every stage runs at a fixed thread count, so that runs repeat; the detailed
+# routes of the route and eco stages may take more
 NUM_CORES = 8
+ROUTE_CORES = $(NUM_CORES)
 
 SHELL := /bin/bash
 .DEFAULT_GOAL := all
@@ -76,7 +78,7 @@ cts: place
 	@$(call stage,cts,$(cts_key),4_cts.odb,do-cts,$(DONT_USE))
 
 route: cts
-	@$(call stage,route,$(route_key),5_route.odb,do-route,$(DONT_USE))
+	@$(call stage,route,$(route_key),5_route.odb,NUM_CORES=$(ROUTE_CORES) do-route,$(DONT_USE))
 
 final: route
 	@$(call stage,final,$(final_key),6_final.odb,do-final,$(DONT_USE))
@@ -97,9 +99,9 @@ eco: gds
 		echo "eco is up to date"; \
 	else \
 		rm -f $(STAMPS)/eco && rm -rf $(ECO_RESULTS) && mkdir -p $(ECO_RESULTS) && \
-		$(ORFS) DONT_USE_CELLS="$(DONT_USE)" ECO_DIR=$(abspath $(ECO_RESULTS)) \
+		$(ORFS) NUM_CORES=$(ROUTE_CORES) DONT_USE_CELLS="$(DONT_USE)" ECO_DIR=$(abspath $(ECO_RESULTS)) \
 			RUN_SCRIPT=$(ROOT)/flow/eco_trim.tcl RUN_LOG_NAME_STEM=7_trim run && \
-		$(ORFS) DONT_USE_CELLS="$(DONT_USE)" ECO_DIR=$(abspath $(ECO_RESULTS)) \
+		$(ORFS) NUM_CORES=$(ROUTE_CORES) DONT_USE_CELLS="$(DONT_USE)" ECO_DIR=$(abspath $(ECO_RESULTS)) \
 			RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco run && \
 		$(ORFS) DONT_USE_CELLS="$(DONT_USE)" FLOW_VARIANT=eco do-6_report do-gds && \
 		echo $(eco_key) > $(STAMPS)/eco; \

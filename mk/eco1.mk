@@ -34,9 +34,13 @@ eco1-source:
 	fi
 
 # the base's stages and eco stage on the patched copy, in a build folder of
-# their own, with the stage keys taken from the copy's files
+# their own, with the stage keys taken from the copy's files, and detailed
+# routes at 14 threads
+ECO1_ROUTE_CORES = 14
+
 eco1: eco1-source
-	@$(MAKE) --no-print-directory -C $(ECO1_SOURCE) BUILD=$(abspath $(ECO1_BUILD)) FLOW_HOME=$(FLOW_HOME) eco
+	@$(MAKE) --no-print-directory -C $(ECO1_SOURCE) BUILD=$(abspath $(ECO1_BUILD)) FLOW_HOME=$(FLOW_HOME) \
+		ROUTE_CORES=$(ECO1_ROUTE_CORES) eco
 
 # the project's own checks on eco 1: scan shift through every chain of its
 # netlist, four-state simulation of the patched rtl, slvt share, floorplan and
