@@ -287,7 +287,7 @@ The library's HB delay cells (HB1xp67 to HB4xp67) are not used. The platform's c
 ECO 1: late duplicates
 ----------------------
 
-Interface revision 2 splits the duplicate counter. Counter 4 keeps the duplicates of an open slot, and a new counter 9 at 0x064 counts the duplicates of a done slot, each of which queues a re-send. ``COUNTER_CLEAR`` widens to bits 9:0 and ``ID`` reads 0x52445502. Release 1.3's RTL and scripts stay as they are, so that ``make`` still builds its database. The RTL, model, testbench and flow changes are the patches ``eco/rtl.patch``, ``eco/reset.patch``, ``eco/model.patch``, ``eco/tb.patch``, ``eco/xcheck.patch`` and ``eco/flow.patch``, which ``make eco1-source`` applies in that order to a copy of the source, flow and checks under ``build/eco1/source``. ``make eco1`` runs the base's stages and its ECO stage on that copy, in the build folder ``build/rdu_eco1``, so release 1.4 is laid out again with release 1.3's floorplan, pins, margins and closure steps. It is not changed on release 1.3's routed database, because that change missed the ECO's setup target and its limit of 3,000 rerouted nets (run p17).
+Interface revision 2 splits the duplicate counter. Counter 4 keeps the duplicates of an open slot, and a new counter 9 at 0x064 counts the duplicates of a done slot, each of which queues a re-send. ``COUNTER_CLEAR`` widens to bits 9:0 and ``ID`` reads 0x52445502. Release 1.3's RTL and scripts stay as they are, so that ``make`` still builds its database. The RTL, model, testbench and flow changes are the patches ``eco/rtl.patch``, ``eco/reset.patch``, ``eco/model.patch``, ``eco/tb.patch``, ``eco/xcheck.patch`` and ``eco/flow.patch``, which ``make eco1-source`` applies in that order to a copy of the source, flow and checks under ``build/eco1/source``. ``make eco1`` runs the base's stages and its ECO stage on that copy, in the build folder ``build/rdu_eco1``, so release 1.4 is laid out again with release 1.3's floorplan, pins, margins and closure steps. Its detailed routes, in the route stage and the ECO stage, run at 14 threads where the base's run at 8. It is not changed on release 1.3's routed database, because that change missed the ECO's setup target and its limit of 3,000 rerouted nets (run p17).
 
 Reset mend
 ~~~~~~~~~~
