@@ -349,12 +349,12 @@ Every run is at ``CHILDREN`` = 32 with 8 threads, timed at SS with the flow SDC 
      - ``p18_release_run.rst``
    * - p19
      - 00ab08d, ECO 1's patched copy by the whole flow, route at 14 threads, from an empty build folder
-     - STAGE_P19
+     - detailed route, no violation; final stage not finished at this record
      - +22.3 at global route (flow estimate)
      - 0 at global route
      - +6.0 at global route (flow estimate)
      - none
-     - not run
+     - 0 (router)
      - 10,827 design area at global route, with macros (base 10,910)
      - ``p19_release_1_4_whole_flow.rst``
 
