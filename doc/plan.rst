@@ -296,11 +296,18 @@ In release 1.3 each synchronizer clears both stages from its pin, so its output 
 
 ``eco/reset.patch`` makes each synchronizer sample both edges of its pin, so the synchronized reset is a register of its own clock. Every path from it to the other domain and to the ports is then an ordinary timed path between the two related clocks, and the ports are still ANDed with it, so no port accepts a transfer while the logic behind it is in reset. In functional mode the pin now reaches only the first stage's data input. With ``test_mode`` high the bypass still takes it to every reset load of its domain, so the maximum delay of one period and the hold false path stay on all of the pin's endpoints.
 
-The stages are now plain flops (DFFHQNx1), which the scan swap would otherwise take. ``eco/flow.patch`` leaves them out of the swap and lets the chain stitching accept a synchronizer stage without a reset pin, so they stay without scan, as in the base, and each first stage feeds its second stage alone. It also holds the pin hook above, and adds the pin placement file to the inputs of the copy's place stage.
+The stages are now plain flops (DFFHQNx1), which the scan swap would otherwise take. ``eco/flow.patch`` leaves them out of the swap and lets the chain stitching accept a synchronizer stage without a reset pin, so they stay without scan, as in the base, and each first stage feeds its second stage alone. It also holds the pin hook above, adds the pin placement file to the inputs of the copy's place stage, and changes the copy's clock trim as below.
 
 A domain now enters reset at the second or third edge after its pin falls, where release 1.3 closed its ports before the first edge, so transfers at the first two or three edges after the fall still take place and are then lost with the rest of the pipeline. It still leaves reset at the second or third edge after the pin rises. Because nothing clears the stages without a clock, each clock must run while its pin is low for the whole minimum length, also at power-up, and the ports carry no meaning until the third edge of a reset that begins at power-up. The number of edges at which the synchronized reset is seen asserted is therefore at least the pin's length less one cycle, where release 1.3 gave at least one cycle more than the pin's length. Revision 2 keeps release 1.3's counts with minimum lengths of 10 ``clk`` cycles for ``rst_n`` and 6 ``clk_axi`` cycles for ``rst_axi_n``.
 
 The bench of revision 2 drops each reset between two edges of the other clock while that domain is busy (an enable write in its apply cycle, a counter clear and a read in the core) and checks that no ready or valid port changes before the next edge of its own clock. The registers of the other domain are left to sign-off's crossing check and to timing.
+
+Clock trim of the copy
+~~~~~~~~~~~~~~~~~~~~~~
+
+The copy is laid out anew, so its tree and its groups' moves from the balance's estimate are its own. Its decode and tracker groups below long tree wires come out late at FF and early at SS, because a wire's delay falls less than a cell's from SS to FF, and with release 1.3's trim the copy's balanced registers lay 27.8 ps apart at FF in run p20, against the aim of 25 ps. That trim gives up on a group for the round when its first late register has no cell left to swap, even where other late registers of the group still have one, and it never swaps a tree buffer above a group's padding, which is where these groups' extra delay lies.
+
+``eco/flow.patch`` therefore changes the copy's trim. A group's late registers are tried in turn until one of the group's cells is swapped. After its own cells, a group may swap the tree buffers above its padding, nearest first, where every clock pin under such a buffer is a balanced register. The fixed guard gives way to a measurement: each swap is timed at once and taken back where one of its registers comes out below the latest balanced register less the spread limit, or below the earliest if that is lower, at either corner. The limits are 25 ps at SS and 22 ps at FF, and the aims are 22 ps at both corners. At SS the late groups are thus taken in first, and that leaves the room below the earliest register that the groups late at FF need, because each of their swaps moves them about twice as far at SS as at FF. The setup floor of 20 ps stays, and the trim runs for up to 20 rounds.
 
 Changed registers
 ~~~~~~~~~~~~~~~~~
