@@ -155,13 +155,13 @@ The plan was reviewed from the requirements and the plan alone, by working concr
    * - T1
      - A late group whose only own cell is its leaf buffer can take one swap, about 6 ps at SS, so a group at the top by more than that stays past the trim's aims, and the plan did not say what follows.
      - serious
-     - The trim reports the registers that it leaves past its aims, and the spread stands as sign-off's extraction measures it, in the pending list where it misses. A cell shared with other groups is not swapped, because it would also move groups that are not late.
-     - trim log of the ECO stage and ``make clock-latency``, run p13
+     - The trim reports the registers that it leaves past its aims, and the spread stands as sign-off's extraction measures it, in the pending list where it misses. In release 1.3 a cell shared with other groups is not swapped, because it would also move groups that are not late. Release 1.4's trim (``eco/flow.patch``) may swap a tree buffer above a group's padding where every clock pin under it is a balanced register, and takes back any swap that leaves one of those registers below the spread limit.
+     - trim log of the ECO stage and ``make clock-latency``, runs p13 and p21
    * - T2
      - A group that the route made early at SS and late at FF cannot be trimmed at FF without coming out ahead of the earliest register at SS.
      - serious
-     - None in the trim. In run p12 the groups' moves from the balance's estimate to sign-off went the same way at both corners (correlation 0.98 about their means, 0.71 ps at FF for 1 ps at SS), so no group was late at one corner for the reason that it was early at the other.
-     - ``make clock-latency``, run p13
+     - None in release 1.3's trim. In run p12 the groups' moves from the balance's estimate to sign-off went the same way at both corners (correlation 0.98 about their means, 0.71 ps at FF for 1 ps at SS), so no group was late at one corner for the reason that it was early at the other. Release 1.4's copy has such groups below long tree wires (27.8 ps at FF with release 1.3's trim, run p20), so its trim aims at 22 ps at SS, inside an SS spread limit of 25 ps, which takes the late groups at SS in first and leaves room below the earliest register for the groups that are late at FF.
+     - ``make clock-latency``, runs p13 and p21
    * - T3
      - A register at 20.5 ps of setup slack passes the 20 ps floor, and a 6 ps swap leaves it under the 15 ps target. A swap at or above a clock gate also takes time from the gate's enable check, which the floor did not read.
      - serious

@@ -1,7 +1,7 @@
 Martos-RDU integration notes
 ============================
 
-The ``rdu`` macro is placed as a strip between the packet pipeline to the north and the egress scheduler to the south. The switch carries sixteen copies, one for each 400G port's reduction traffic. The ports and their behaviour are specified in the Martos-RDU interface specification, and the structure in the Martos-RDU design plan. The measured figures in these notes come from run p13, release 1.3, where a figure names no other run, and the figures under Measured figures are generated from that run's reports. Release 1.3 passes sign-off, and its utilization after routing (54.1%) is over the block's 54%.
+The ``rdu`` macro is placed as a strip between the packet pipeline to the north and the egress scheduler to the south. The switch carries sixteen copies, one for each 400G port's reduction traffic. The ports and their behaviour are specified in the Martos-RDU interface specification, and the structure in the Martos-RDU design plan. The measured figures in these notes come from run p21, release 1.4, which is the database that ``make handoff`` takes, where a figure names no other run, and the figures under Measured figures are generated from that run's reports. Release 1.4 passes sign-off, and its utilization after routing (54.1%) is over the block's 54%.
 
 Outline
 -------
@@ -165,29 +165,29 @@ Hand-off comparison
 
 The timing figures are compared with the block's own timing under the views' conditions, which are the same database, parasitics, libraries and ``rdu_func.sdc`` without ``set_driving_cell``. Setup is taken from the late view and hold from the early view at ``in_data[0]``, ``in_valid``, ``out_ready`` and ``axi_wdata[0]``. The latest and earliest clock-to-output are compared at every output, from the late and the early view with the derates above applied, at the 6 fF of the constraints. The tolerance is 3 ps, below the smallest gap between the earliest and latest clock-to-output (5.4 ps at FF) and below the derates' share of any constraint (at least 10.7 ps). The same figures under ``rdu_func.sdc`` itself are reported beside them, and they differ from the views by the effect of the drive's slew.
 
-On the views that the hand-off wrote from run p13's routed database, the comparison passes:
+On the views that the hand-off wrote from run p21's routed database, the comparison passes:
 
-.. list-table:: Hand-off comparison, views written from run p13's database
+.. list-table:: Hand-off comparison, views written from run p21's database
    :header-rows: 1
 
    * - figure
      - SS
      - FF
    * - setup and hold at the four inputs, block against view
-     - within 0.1 ps
-     - within 0.1 ps
-   * - latest clock-to-output at the 605 timed outputs, block against view
-     - within 0.04 ps
-     - within 0.12 ps
-   * - earliest clock-to-output at the 605 timed outputs, block against view
      - within 0.05 ps
-     - within 0.09 ps
+     - within 0.05 ps
+   * - latest clock-to-output at the 605 timed outputs, block against view
+     - within 0.03 ps
+     - within 0.04 ps
+   * - earliest clock-to-output at the 605 timed outputs, block against view
+     - within 0.03 ps
+     - within 0.04 ps
    * - clock-to-output at ``in_ready``, ``out_data[0]`` and ``axi_rdata[0]`` under ``rdu_func.sdc``, above the view
-     - 16.1 to 32.6 ps
-     - 7.5 to 13.6 ps
+     - 16.1 to 33.7 ps
+     - 7.5 to 13.9 ps
    * - setup and hold at the four inputs under ``rdu_func.sdc``, against the view
-     - -12.4 to +17.1 ps
-     - -4.3 to +6.6 ps
+     - -12.6 to +18.6 ps
+     - -4.6 to +6.3 ps
 
 On views written from run p11's database, a copy of the early FF view in which the earliest clock-to-output of ``out_data[0]`` and ``out_data[300]`` was moved 10 ps later fails the comparison at both outputs, 9.5 ps apart after the derate.
 

@@ -367,11 +367,21 @@ Every run is at ``CHILDREN`` = 32 with 8 threads, timed at SS with the flow SDC 
      - 0
      - 8,577 (base, 54.2% after routing), 8,561 (ECO 1, 54.1%)
      - ``p20_release_1_4_frozen_pins.rst``
+   * - p21
+     - a8c66b9, ``make signoff SIGNOFF_FLAGS=--record`` on run p20's build folder: ECO 1's ECO stage with the copy's own clock trim, both sign-offs and checks
+     - sign-off PASS (``rdu`` and ``rdu_eco1``); floorplan check FAIL on both
+     - +22.1 (base), +25.0 (ECO 1)
+     - 0 (base), 0 (ECO 1)
+     - +9.1 (base), +9.1 (ECO 1)
+     - none
+     - 0
+     - 8,577 (base, 54.2% after routing), 8,560 (ECO 1, 54.1%)
+     - ``p21_release_1_4_clock_trim.rst``
 
 From p5 on, WNS, TNS and hold are sign-off's figures on the routed database, with parasitics extracted from the layout. Hold and DRC are not measured before the clock tree and routing. Detailed routing of p4 was stopped in its fifth pass with 5,492 violations, all of them at the SRAM pin edges, which run p5 cured by putting the pins on the routing tracks.
 
-The trials t1 to t4 of release 1.2 ran the tree stage and global route from run p11's database, and their figures are in ``p12_release_1_2.rst``. Trial t6 ran the first version of the clock trim through the ECO stage on a copy of run p12's database and was stopped in its detailed route (``p13_release_1_3.rst``). The trials e1 to e5 ran ECO 1 on run p13's final database and reached no routed database, so their columns are empty. The change in each is in ``e1_eco1_trials.rst``. Run p14 and trial e6 are in ``e6_eco1_reset_mend.rst``. Run p15 is in ``p15_eco_stage_pass_by_pass.rst``, run p16 with ECO 1's first attempt on its database in ``p16_release_1_3_rebuilt.rst``, and the attempts a to i of run p17, ECO 1 on the same database, in ``p17_eco1_routed.rst``. Run p18, the release run of both levels, is in ``p18_release_run.rst``. Run p19, release 1.4 laid out again by the whole flow, is in ``p19_release_1_4_whole_flow.rst``, with the first try, which stopped in the clock tree stage. The figures of p17c are those of the flow's final report at its own extraction, not sign-off's.
+The trials t1 to t4 of release 1.2 ran the tree stage and global route from run p11's database, and their figures are in ``p12_release_1_2.rst``. Trial t6 ran the first version of the clock trim through the ECO stage on a copy of run p12's database and was stopped in its detailed route (``p13_release_1_3.rst``). The trials e1 to e5 ran ECO 1 on run p13's final database and reached no routed database, so their columns are empty. The change in each is in ``e1_eco1_trials.rst``. Run p14 and trial e6 are in ``e6_eco1_reset_mend.rst``. Run p15 is in ``p15_eco_stage_pass_by_pass.rst``, run p16 with ECO 1's first attempt on its database in ``p16_release_1_3_rebuilt.rst``, and the attempts a to i of run p17, ECO 1 on the same database, in ``p17_eco1_routed.rst``. Run p18, the release run of both levels, is in ``p18_release_run.rst``. Run p19, release 1.4 laid out again by the whole flow, is in ``p19_release_1_4_whole_flow.rst``, with the first try, which stopped in the clock tree stage. Run p20, release 1.4 with release 1.3's pins, is in ``p20_release_1_4_frozen_pins.rst``, and run p21, release 1.4 with the copy's own clock trim, in ``p21_release_1_4_clock_trim.rst``. The figures of p17c are those of the flow's final report at its own extraction, not sign-off's.
 
-``signoff.csv`` holds sign-off's main figures of the base (``rdu``) from run p18, written by ``make signoff SIGNOFF_FLAGS=--record``, and of release 1.4 (``rdu_eco1``) from run p20, written by ``signoff run signoff/rdu_eco1.toml --record``; run p13 had written the first. Sign-off's record check compares later runs with it.
+``signoff.csv`` holds sign-off's main figures of the base (``rdu``) and of release 1.4 (``rdu_eco1``), written by run p21's ``make signoff SIGNOFF_FLAGS=--record``. The base's rows are the same as runs p18 and p20 wrote. Sign-off's record check compares later runs with it.
 
 The bench's own record is ``bench_weak_spots.rst``.

@@ -18,16 +18,16 @@ rdu,wire_length_um,347122
 rdu_eco1,bench_accept_rate,1
 rdu_eco1,bench_cycles,4392
 rdu_eco1,bench_latency_cycles,6
-rdu_eco1,cell_area_um2,8560.66
+rdu_eco1,cell_area_um2,8560.46
 rdu_eco1,core_area_um2,20160.1
 rdu_eco1,die_area_um2,20995.2
 rdu_eco1,excepted_endpoints,6832
 rdu_eco1,exceptions,7
-rdu_eco1,hold_slack_ns,0.009257
+rdu_eco1,hold_slack_ns,0.009134
 rdu_eco1,max_delays_ns,12.823
 rdu_eco1,period_ns,0.941
-rdu_eco1,power_mw,86.4751
-rdu_eco1,setup_slack_ns,0.02496
+rdu_eco1,power_mw,86.4891
+rdu_eco1,setup_slack_ns,0.025
 rdu_eco1,synth_cells,45663
 rdu_eco1,timed_endpoints,49916
-rdu_eco1,wire_length_um,347115
+rdu_eco1,wire_length_um,347107
