@@ -307,7 +307,7 @@ Clock trim of the copy
 
 The copy is laid out anew, so its tree and its groups' moves from the balance's estimate are its own. Its decode and tracker groups below long tree wires come out late at FF and early at SS, because a wire's delay falls less than a cell's from SS to FF, and with release 1.3's trim the copy's balanced registers lay 27.8 ps apart at FF in run p20, against the aim of 25 ps. That trim gives up on a group for the round when its first late register has no cell left to swap, even where other late registers of the group still have one, and it never swaps a tree buffer above a group's padding, which is where these groups' extra delay lies.
 
-``eco/flow.patch`` therefore changes the copy's trim. A group's late registers are tried in turn until one of the group's cells is swapped. After its own cells, a group may swap the tree buffers above its padding, nearest first, where every clock pin under such a buffer is a balanced register. The fixed guard gives way to a measurement: each swap is timed at once and taken back where one of its registers comes out below the latest balanced register less the spread limit, or below the earliest if that is lower, at either corner. The limits are 25 ps at SS and 22 ps at FF, and the aims are 22 ps at both corners. At SS the late groups are thus taken in first, and that leaves the room below the earliest register that the groups late at FF need, because each of their swaps moves them about twice as far at SS as at FF. The setup floor of 20 ps stays, and the trim runs for up to 20 rounds.
+``eco/flow.patch`` therefore changes the copy's trim. A group's late registers are tried in turn until one of the group's cells is swapped. After its own cells, a group may swap the tree buffers above its padding, nearest first, where every clock pin under such a buffer is a balanced register. The fixed guard gives way to a measurement: each swap is timed at once and taken back where one of its registers comes out below the latest balanced register less the spread limit, or below the earliest if that is lower, at either corner. The limits are 25 ps at SS and 22 ps at FF, and the aims are 22 ps at both corners. At SS the late groups are thus taken in first, and that leaves the room below the earliest register that the groups late at FF need, because each of their swaps moves them about twice as far at SS as at FF. The setup floor of 20 ps stays, and the trim runs for up to 20 rounds. In run p21 it made 120 swaps, one of them a tree buffer above the padding, and release 1.4's balanced registers lie within 23.9 ps at SS and 24.5 ps at FF at sign-off's extraction.
 
 Changed registers
 ~~~~~~~~~~~~~~~~~

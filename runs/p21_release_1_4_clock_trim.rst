@@ -97,4 +97,4 @@ After the run
 What failed or was not run
 --------------------------
 
-The project's floorplan check fails on utilization, 54.1% after routing against at most 54%, so ``make signoff`` ended with status 2, as in run p20. The record check did not compare, since the run wrote the record. No build from an empty folder was run at a8c66b9.
+The project's floorplan check fails on utilization, 54.1% after routing against at most 54%, so ``make signoff`` ended with status 2, as in run p20. The record check did not compare, since the run wrote the record. A second ``signoff run signoff/rdu_eco1.toml`` on the same layout, without ``--record`` and after the file was committed (commit d356f70), gave ``SIGNOFF PASS rdu_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults``, the record check included. No build from an empty folder was run at a8c66b9.

@@ -6,7 +6,7 @@ Martos-RDU is the in-network reduction unit of one 400G port of a 25.6 Tb/s swit
 
 The picture is release 1.4's routed layout from run p21 (grey SRAMs, blue flops, green logic, orange buffers, magenta clock gates, red taps, dark grey fillers), drawn by `make picture` from ECO 1's final database.
 
-**Release 1.4 (ECO 1: interface revision 2 and the reset mend) is the block that `make handoff` delivers. It passes sign-off but is not signed off, because its utilization after routing is 54.1% against the block's 54%.** Revision 2 counts late duplicates in a new counter 9, and its reset synchronizers sample both edges of their pins, so that a reset reaches the other clock domain and the ports only from a register (`doc/interface.rst`, section Revision 2). The frozen RTL, model, testbench and flow stay as they are, and the changes are patches in `eco/`. The patched RTL passes the testbench, coverage (100% of lines, 99.57% of branches) and mutants (30 of 30, 19 of 20 in control logic), and the bench fails without the reset mend. `make eco1` lays the patched copy out again with the base's whole flow and ECO stage, with every pin where release 1.3's io placement put it, and with a clock trim of its own. Run p21 (`runs/p21_release_1_4_clock_trim.rst`) is one `make signoff SIGNOFF_FLAGS=--record` at commit a8c66b9 on 2026-12-30, on run p20's build folder, in which every stage up to the copy's ECO stage was up to date by its content key. It gives `SIGNOFF PASS rdu_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record`, with 0 changes of ports, pins, pin order and outline against the base's final database. The scan shift simulation (16 chains, longest 779 stages), the four-state simulation, the SLVT share, the count of hold buffers and `make handoff-compare` pass, and the floorplan check fails on utilization alone, so `make signoff` ended with status 2. The table below gives release 1.4's figures from run p21.
+**Release 1.4 (ECO 1: interface revision 2 and the reset mend) is the block that `make handoff` delivers. It passes sign-off but is not signed off, because its utilization after routing is 54.1% against the block's 54%.** Revision 2 counts late duplicates in a new counter 9, and its reset synchronizers sample both edges of their pins, so that a reset reaches the other clock domain and the ports only from a register (`doc/interface.rst`, section Revision 2). The frozen RTL, model, testbench and flow stay as they are, and the changes are patches in `eco/`. The patched RTL passes the testbench, coverage (100% of lines, 99.57% of branches) and mutants (30 of 30, 19 of 20 in control logic), and the bench fails without the reset mend. `make eco1` lays the patched copy out again with the base's whole flow and ECO stage, with every pin where release 1.3's io placement put it, and with a clock trim of its own. Run p21 (`runs/p21_release_1_4_clock_trim.rst`) is one `make signoff SIGNOFF_FLAGS=--record` at commit a8c66b9 on 2026-12-30, on run p20's build folder, in which every stage up to the copy's ECO stage was up to date by its content key. It gives `SIGNOFF PASS rdu_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record`, with 0 changes of ports, pins, pin order and outline against the base's final database. The scan shift simulation (16 chains, longest 779 stages), the four-state simulation, the SLVT share, the count of hold buffers and `make handoff-compare` pass, and the floorplan check fails on utilization alone, so `make signoff` ended with status 2. A second sign-off of the same layout at commit d356f70, against the record that run p21 wrote, gave `SIGNOFF PASS rdu_eco1: 30 passed`. The table below gives release 1.4's figures from run p21.
 
 **Main's base flow (commit f2fcb35's base; later commits change only ECO 1, the route stages' thread setting, documents and records) passes sign-off but is not signed off.** Run p16 built it from an empty build folder (`runs/p16_release_1_3_rebuilt.rst`), and runs p18, p20 and p21 rebuilt or signed off the same database with the same figures: `SIGNOFF PASS rdu`, setup +22.1 ps at SS, hold +9.1 ps at FF, 86.9 mW, 3,995 hold buffers, the balanced registers within 29.6 ps at SS and 23.0 ps at FF, and 54.2% utilization after routing, over the block's 54%. Its base is release 1.3's, and its ECO stage counts the ingress hold paths and routes pass by pass.
 
